@@ -43,7 +43,13 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/structures.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/supply_pins.tcl
-export MACRO_ROWS_HALO_X = 1
+# Rows stop 3 um short of a partition's side edges, so that the top's wires
+# reach the lane pins in the spine and the allocator's east pins in the
+# return region past the cells beside them. In trial global routes on the
+# routed views, 3 um left 448 overflow against 590 with 1 um, and 533
+# against 1,065 with the return register aligned (runs/cram_top_groute.rst,
+# runs 14 to 17).
+export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 1
 
 # placement

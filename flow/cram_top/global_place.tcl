@@ -56,6 +56,87 @@ proc merge_align {} {
 }
 merge_align
 
+# return register alignment
+# Inside its fence, global placement packs the return register against the
+# fence's east side, below the ports further east: in the route stage of
+# the first pass on the routed views, 779 of the 1,024 return_data
+# flip-flops stood between x = 140 and 150 um. Every merged bit then ran up
+# the spine's east edge, and the nets that found no vertical track there
+# stepped east onto M6 over u_replica3 to reach its M7 (the global route's
+# overflow and the router's shorts with that partition). Each return_data
+# flip-flop therefore moves to the column of the upper merge cell that
+# drives it, scaled from the spine's width onto the fence's, so that the
+# merged bits run straight up the whole width of the spine; within a
+# column the flip-flops stand in the order of their drivers' height,
+# evenly over the fence's height, and neighbouring columns are staggered
+# by a third of that step. The output side (clk-to-output into a 450 ps
+# port budget) takes the longer wires to the ports.
+proc return_align {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [$block findRegion return_register]
+  if {$region eq "NULL"} {
+    utl::error FLW 942 "Return register: no fence."
+  }
+  set fence [lindex [$region getBoundaries] 0]
+  set spine_x0 [[[$block findInst u_replica0] getBBox] xMax]
+  set spine_x1 [[[$block findInst u_replica1] getBBox] xMin]
+  set margin [expr {round(1.0 * $dbu)}]
+  set fx0 [expr {[$fence xMin] + $margin}]
+  set fx1 [expr {[$fence xMax] - 2 * $margin}]
+  set fy0 [expr {[$fence yMin] + $margin}]
+  set fy1 [expr {[$fence yMax] - 2 * $margin}]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^return_data\\?\[[0-9]+\\?\]} [$inst getName]]} {
+      continue
+    }
+    # the merge cell, behind the buffers that timing-driven placement keeps
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq "" || ![string match u_merge_upper/* [$driver getName]]} {
+      utl::error FLW 943 "Return register: [$inst getName] is not driven by the upper merge."
+    }
+    lassign [$driver getLocation] x y
+    if {$x < $spine_x0 || $x > $spine_x1} {
+      utl::error FLW 944 "Return register: the driver of [$inst getName] is outside the spine."
+    }
+    dict lappend columns $x [list $y $inst]
+  }
+  set column_xs [lsort -integer [dict keys $columns]]
+  set moved 0
+  set column 0
+  foreach x $column_xs {
+    set members [lsort -integer -index 0 [dict get $columns $x]]
+    set count [llength $members]
+    set step [expr {double($fy1 - $fy0) / $count}]
+    set new_x [expr {$fx0 + round(double($x - $spine_x0) / ($spine_x1 - $spine_x0) * ($fx1 - $fx0))}]
+    set rank 0
+    foreach member $members {
+      set inst [lindex $member 1]
+      set new_y [expr {$fy0 + round(($rank + ($column % 3) / 3.0) * $step)}]
+      $inst setLocation $new_x $new_y
+      $inst setPlacementStatus PLACED
+      incr rank
+      incr moved
+    }
+    incr column
+  }
+  utl::info FLW 945 "Return register: $moved flip-flops in [llength $column_xs] columns under the spine's merge columns."
+}
+return_align
+
 # return register fence
 # The fence only steers global placement. Legalization moves a few flip-flops
 # just past its edge, which is harmless, so the fence goes before it.
