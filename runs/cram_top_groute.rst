@@ -293,6 +293,52 @@ the spine into the partition's column to reach M7 there. The halo helps,
 and the cause at that edge remains. Neither figure is comparable with the
 route stage's, which routes the clock tree's database.
 
+Runs 16 and 17: return register under the merge columns
+-------------------------------------------------------
+
+The guides of run 14 showed what steps onto ``u_replica3``: return-path
+nets from a placement buffer in the spine's east edge to their
+``return_data`` flip-flop (``net3381``: a buffer at x = 140.5 um, y =
+159.1 um, on M6 east to x = 148 um over the partition, up M7 there to y =
+257.6 um, back west to the flip-flop at x = 145.3 um). Global placement
+had packed the return register against the east side of its fence: 779
+of the 1,024 ``return_data`` flip-flops stood between x = 140 and 150 um
+(a gcell reader of run 14's database, ``dbGCellGrid`` and the guides), so
+every merged bit converged on the spine's east edge, and what found no
+vertical track there took M7 over the partition.
+
+The placement hook (``flow/cram_top/global_place.tcl``) now moves each
+``return_data`` flip-flop to the column of the upper merge cell that
+drives it, scaled from the spine's width onto the fence's, and spreads a
+column's flip-flops evenly over the fence's height in the order of their
+drivers' height. Both runs place the top afresh on the partitions'
+routed views (commit c74a998's hook; four threads, three congestion
+iterations, ``top-groute``); run 16 with the 1 um row halo, run 17 with 3
+um. Overflow by area, summed from the router's gcells (usage over
+capacity), against runs 14 and 15 on the same views::
+
+  run                      r3 edge  return region  central ch.  spine  other  total
+  14  halo 1 um            362       73            93           27     35      590
+  15  halo 3 um            191      131            87           35      4      448
+  16  halo 1 um, aligned    40      990            12            5     18    1,065
+  17  halo 3 um, aligned    32      472             6            0     23      533
+
+("r3 edge": x 143 to 152 um beside ``u_replica3``; "return region": x
+111 to 247 um above the replica rows.) The alignment removes the
+overflow at ``u_replica3``'s spine edge. What it adds lies on M6 in five
+gcell rows of the return region at the heights of ``u_alloc``'s east
+pins (y = 258.2, 259.4, 270.2, 277.6 and 281.0 um, about 2 to 3 nets
+over a gcell's nine tracks along each), where the east grant and update
+buses leave the allocator on M6 and now cross a fence full of flip-flops
+next to the flip-flops' own output nets; M2 and M4 in the same gcells
+stay at about half their tracks. The 3 um halo halves it. The top's
+placement at the slow corner was +5.0 ps in run 16 and -87.2 ps in run
+17, the latter at one endpoint, ``u_replica3/scan_out[8]`` to
+``scan_out[62]`` (a 39.5 fF wire on the partition's output; run 15 had
+the same path at -88.1 ps), which the clock-tree stage's repair is left
+to fix. The top's route stage runs with both (commit c74a998) and thirty
+iterations.
+
 Earlier state
 -------------
 The text below is the state after run 8, before run 13 found the cause of
