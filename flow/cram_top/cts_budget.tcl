@@ -211,18 +211,94 @@ if {[llength $common] && $early > $tolerance} {
     $::clock_budget_count [[$root getInst] getName]]
 }
 
+# A group's registers can share their driver with further stages of the
+# tree: the tree builder hung spare_34_flop on an inner net that fed ten leaf
+# buffers, and delay in front of that driver lifted all ten leaves with it,
+# 100 to 129 ps past the target. Such a group first gets a buffer of its own
+# in front of its registers alone, and its delay goes in front of that.
+proc own_driver {name} {
+  set group [dict get $::clock_budget_groups $name]
+  lassign $group kind lift pins insertion
+  if {$kind ne "leaf"} {
+    return $lift
+  }
+  # the net that the group's driver (the instance of its lift pin) drives
+  set net ""
+  foreach iterm [[$lift getInst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set own 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {"[$inst getName]/[[$iterm getMTerm] getName]" in $pins} {
+      incr own
+    } elseif {[[$inst getMaster] isBlock]} {
+      incr others
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      # a further stage of the tree; the tree's dummy loads drive nothing
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getITermCount] > 1} {
+          incr others
+        }
+      }
+    }
+  }
+  if {$others == 0} {
+    return $lift
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  # one name at a time: get_pins reads a list's escaped brackets as a pattern
+  set loads {}
+  foreach pin $pins {
+    lappend loads [get_pins $pin]
+  }
+  set name_of_buffer clock_budget_$::clock_budget_count
+  insert_buffer -buffer_cell $::clock_budget_cell -net [get_nets [$net getName]] -load_pins $loads \
+    -location [list [expr {$sx / [llength $pins] / $dbu}] [expr {$sy / [llength $pins] / $dbu}]] -buffer_name $name_of_buffer
+  incr ::clock_budget_count
+  incr ::clock_budget_split
+  # the new buffer, which now drives the group's registers (insert_buffer
+  # appends a number to the name that it is given)
+  set lift [[[driver_of [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]] getInst] findITerm A]
+  lset group 1 $lift
+  dict set ::clock_budget_groups $name $group
+  return ""
+}
+
 # then each group on its own, in rounds, counting about 25 ps a buffer
+set ::clock_budget_groups $groups
+set ::clock_budget_split 0
 for {set round 0} {$round < 4} {incr round} {
-  set arrivals [measure_groups $groups]
+  set arrivals [measure_groups $::clock_budget_groups]
   set added 0
-  dict for {name group} $groups {
+  foreach name [dict keys $::clock_budget_groups] {
     set short [expr {$target - $tolerance - [dict get $arrivals $name]}]
     if {$short <= 0} {
       continue
     }
     set buffers [expr {max(1, int(floor($short / 25e-12)))}]
-    add_delay [lindex $group 1] $buffers
-    incr added $buffers
+    # a group split from a shared driver counts its new buffer as the first
+    if {[own_driver $name] eq ""} {
+      incr buffers -1
+      incr added
+    }
+    if {$buffers > 0} {
+      add_delay [lindex [dict get $::clock_budget_groups $name] 1] $buffers
+      incr added $buffers
+    }
   }
   if {$added == 0} {
     break
@@ -230,6 +306,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # report
+set groups $::clock_budget_groups
 set after [measure_groups $groups]
 set report [open $::env(REPORTS_DIR)/4_clock_budget.rpt w]
 puts $report [format "target %.1f ps at the slow corner; %d delay buffers" [expr {$target * 1e12}] $::clock_budget_count]
@@ -243,5 +320,5 @@ dict for {name group} $groups {
     [expr {[dict get $before $name] * 1e12}] [expr {[dict get $after $name] * 1e12}]]
 }
 close $report
-utl::info FLW 995 [format "Clock budget: %d groups at %.0f ps, farthest %.1f ps off, %d delay buffers." \
-  [dict size $groups] [expr {$target * 1e12}] [expr {$worst * 1e12}] $::clock_budget_count]
+utl::info FLW 995 [format "Clock budget: %d groups at %.0f ps, farthest %.1f ps off, %d delay buffers, %d groups split from a shared driver." \
+  [dict size $groups] [expr {$target * 1e12}] [expr {$worst * 1e12}] $::clock_budget_count $::clock_budget_split]
