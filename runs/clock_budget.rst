@@ -64,3 +64,30 @@ and repair the trial's clock-tree stage read -0.5 ps of setup and inserted
 Not checked in the trial: routed timing, flat timing across the levels, and
 the fast corner's spread. The result of this pass is in the top's route
 record and in ``make flat``.
+
+Shared drivers
+--------------
+
+The top's clock-tree stage at commit c74a998 (return register aligned
+under the merge columns, 3 um row halo; twelve threads) read::
+
+  [INFO FLW-0995] Clock budget: 100 groups at 530 ps, farthest 128.9 ps off, 462 delay buffers.
+
+Nine leaves ended 101 to 129 ps past the target (``clkbuf_leaf_80``: 405.8
+ps before, 658.9 after), all below one inner buffer of the tree,
+``clkbuf_3_3_0_clock_root_out_regs``. The tree builder had hung one sink,
+``spare_34_flop``, straight on that buffer's net, beside ten leaf buffers,
+so the step took the buffer as that flip-flop's leaf and put seven delay
+buffers in front of it, which delayed the ten leaves below it as well (a
+reader of the stage's database that walks each leaf's driver chain back to
+the root). A group whose driver's net also feeds a further stage of the
+tree, or a partition pin, now first gets a buffer of its own in front of
+its registers alone, and its delay goes in front of that buffer; the
+tree's dummy loads, which drive nothing, do not count as a stage. The
+stage at commit 320a6b7::
+
+  [INFO FLW-0995] Clock budget: 100 groups at 530 ps, farthest 20.2 ps off, 480 delay buffers, 1 groups split from a shared driver.
+  [INFO FLW-0941] Mean arrival of clk at the registers, slow corner: 535.0 ps.
+
+A first version that counted the dummy loads as a stage split 87 groups
+and was stopped before routing.
