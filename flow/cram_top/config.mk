@@ -72,6 +72,11 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 # common clock arrival of every register of the die at the slow corner
 export CLOCK_TARGET_PS = 530
+# Sink clusters at most 30 um across. Clustered by the sink buffer's
+# capacitance alone, the builder gave spare flip-flops in the top's empty
+# strips leaves of their own with drivers up to 65 um away (99.5 ps of
+# clock slew at TT on spare_92_flop at b3b9f6d, against 60 ps).
+export CTS_CLUSTER_DIAMETER = 30
 export HOLD_SLACK_MARGIN = 10
 
 # routing
