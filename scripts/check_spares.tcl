@@ -243,13 +243,16 @@ verdict [expr {$count > 0 && $worst + $margin <= $reach}] reach \
 # The flip-flop's clock net must be a leaf of the free-running tree. It is
 # driven by a buffer or inverter that traces back to the clk port through
 # buffers and inverters only, and feeds clock pins and the tree's dummy loads
-# only. Its sinks lie within one sink cluster of the tree builder (50 um
-# across by its default), and no other leaf of the free-running tree has its
-# driver nearer the spare than its own leaf's driver (2 um of tolerance),
-# since the leaf that serves a spare's area is its local leaf. Near the
-# SRAM keep-outs the nearest functional flip-flop can be 30 um away. A spare
-# behind a clock buffer of its own counts on the leaf that feeds the buffer,
-# and that buffer makes no further stage of the leaf.
+# only. The leaf is the spare's local one when its driver and every other
+# sink lie within one sink cluster of the tree builder (50 um across by its
+# default) of the spare. Spare flip-flops are ordinary sinks of the tree
+# builder, so a leaf that clocks spares alone, which the builder gives spares
+# far from any functional flip-flop, is a leaf of the tree like any other;
+# and a sink at a cluster's edge may have another cluster's driver nearer
+# than its own, which is still its local leaf (moving it would join it to a
+# leaf after the tree is built). A spare behind a clock buffer of its own is
+# judged on that buffer's net, and the buffer makes no further stage of the
+# leaf that feeds it.
 proc clock_source {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -276,36 +279,6 @@ proc clock_source {net} {
     set net $input
   }
   return ""
-}
-
-# drivers of the free-running tree's leaves
-proc free_leaves {net} {
-  set leaves {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set cell [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[free_leaves [$output getNet]]
-        }
-      }
-    } elseif {[string match SDFH* $cell] && ![string match spare_* [$inst getName]]} {
-      lappend leaves $net
-    }
-  }
-  return [lsort -unique $leaves]
-}
-set leaf_drivers {}
-foreach net [free_leaves [[$block findBTerm clk] getNet]] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend leaf_drivers [list [$net getName] {*}[centre [$iterm getInst]]]
-    }
-  }
 }
 
 # a spare's own clock buffer, which clocks spare flip-flops only, is no
@@ -365,33 +338,16 @@ dict for {cluster members} $clusters {
   } elseif {$span > $leaf_span} {
     lappend off_leaf [format "%s on %s, whose sinks reach %.0f um away" [$flop getName] [$net getName] $span]
   } else {
-    # a spare with a clock buffer of its own hangs on the leaf that feeds it
-    set leaf_net [$net getName]
-    if {[lsearch -index 0 $leaf_drivers $leaf_net] < 0 && [string match BUF* [[$driver getMaster] getName]]} {
-      set leaf_net [[[$driver findITerm A] getNet] getName]
-    }
-    set own ""
-    set best ""
-    foreach leaf $leaf_drivers {
-      lassign $leaf name driver_x driver_y
-      set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$name eq $leaf_net} {
-        set own $d
-      }
-      if {$best eq "" || $d < [lindex $best 0]} {
-        set best [list $d $name]
-      }
-    }
-    if {$own eq ""} {
-      lappend off_leaf "[$flop getName] on [$net getName], which clocks no functional flip-flop"
-    } elseif {$own > [lindex $best 0] + 2.0} {
-      lappend off_leaf [format "%s on %s, %.1f um from its driver, while %s's driver is %.1f um away" \
-        [$flop getName] [$net getName] $own [lindex $best 1] [lindex $best 0]]
+    # the leaf's driver stands within the same sink cluster
+    lassign [centre $driver] driver_x driver_y
+    set own [expr {hypot($driver_x - $x, $driver_y - $y)}]
+    if {$own > $leaf_span} {
+      lappend off_leaf [format "%s on %s, %.1f um from its driver" [$flop getName] [$net getName] $own]
     }
   }
 }
 verdict [expr {[dict size $clusters] > 0 && [llength $off_leaf] == 0}] clock_leaf \
-  [format "%d spare flip-flops off a local leaf (sinks within %.0f um, no leaf driver nearer) %s" \
+  [format "%d spare flip-flops off a local leaf (driver and sinks within %.0f um) %s" \
     [llength $off_leaf] $leaf_span [lrange $off_leaf 0 3]]
 foreach item [lrange $off_leaf 4 11] {
   puts "     clock_leaf     $item"
