@@ -75,6 +75,44 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 982 "ECO: $buffered input ports buffered."
 
+# In the top, a buffer that a partition's output pin drives alone, over
+# 100 um from the pin, moves beside it. Repair at placement put such a
+# buffer over u_replica3, 183 um from its scan_out[8] pin, and detailed
+# placement moved it on to the return region's corner, which left two
+# wires of about 200 um on the path to the port scan_out[62] (-72.7 ps at
+# the clock-tree stage of commit 14afce2). Partitions hold no partition.
+if {$::env(DESIGN_NAME) eq "cram_top"} {
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match cram_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+      if {[llength $loads] != 1} {
+        continue
+      }
+      set buffer [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign [$buffer getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= 100 * $dbu} {
+        continue
+      }
+      $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+      $buffer setPlacementStatus PLACED
+      incr pulled
+    }
+  }
+  utl::info FLW 946 "ECO: $pulled buffers moved beside the partition output pins that drive them."
+}
+
 # A scan port can lie 150 um from its chain's end, and the one wire between
 # the port's buffer and the chain's flip-flop then broke the 250 ps slew
 # limit at the allocator's scan_out[22] (the buffer beside the flip-flop)
@@ -87,6 +125,35 @@ proc pin_place {object} {
   }
   lassign [$object getAvgXY] found x y
   return [list $x $y]
+}
+# whether a point (in dbu) lies within TOLERANCE (dbu) of a row; the rows'
+# spans are indexed by their height on first use
+proc near_row {x y tolerance} {
+  if {![info exists ::row_spans]} {
+    set ::row_spans {}
+    set ::row_height 0
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      set ::row_height [expr {max($::row_height, [$box dy])}]
+    }
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      dict lappend ::row_spans [expr {[$box yMin] / $::row_height}] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  for {set index [expr {int(($y - $tolerance) / $::row_height) - 1}]} \
+      {$index <= int(($y + $tolerance) / $::row_height) + 1} {incr index} {
+    if {![dict exists $::row_spans $index]} {
+      continue
+    }
+    foreach span [dict get $::row_spans $index] {
+      lassign $span x0 x1 y0 y1
+      if {$x >= $x0 - $tolerance && $x <= $x1 + $tolerance && $y >= $y0 - $tolerance && $y <= $y1 + $tolerance} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 # the one other pin of a two-pin net
 proc far_end {net pin} {
@@ -112,9 +179,38 @@ foreach bterm [$block getBTerms] {
     lassign [pin_place $to] x1 y1
     if {abs($x1 - $x0) + abs($y1 - $y0) > 100 * $dbu} {
       regsub -all {\W+} [$bterm getName] _ name
+      set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      # In the top the straight midpoint can lie over a partition, far from
+      # any row; the point nearest the middle of either right-angled path,
+      # within its middle third and within 1.5 um of a row, serves instead.
+      if {$::env(DESIGN_NAME) eq "cram_top" && ![near_row [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] 0]} {
+        set dx [expr {abs($x1 - $x0)}]
+        set dy [expr {abs($y1 - $y0)}]
+        set sx [expr {$x1 > $x0 ? 1 : -1}]
+        set sy [expr {$y1 > $y0 ? 1 : -1}]
+        set length [expr {$dx + $dy}]
+        set best ""
+        for {set t [expr {$length / 3.0}]} {$t <= 2.0 * $length / 3.0} {set t [expr {$t + $dbu}]} {
+          foreach first {x y} {
+            if {$first eq "x"} {
+              set px [expr {$x0 + $sx * min($t, $dx)}]
+              set py [expr {$y0 + $sy * max(0.0, $t - $dx)}]
+            } else {
+              set py [expr {$y0 + $sy * min($t, $dy)}]
+              set px [expr {$x0 + $sx * max(0.0, $t - $dy)}]
+            }
+            set off [expr {abs($t - $length / 2.0)}]
+            if {($best eq "" || $off < [lindex $best 0]) && [near_row $px $py [expr {1.5 * $dbu}]]} {
+              set best [list $off $px $py]
+            }
+          }
+        }
+        if {$best ne ""} {
+          set location [list [expr {double([lindex $best 1]) / $dbu}] [expr {double([lindex $best 2]) / $dbu}]]
+        }
+      }
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
-        -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
-        -buffer_name ${name}_halfway
+        -location $location -buffer_name ${name}_halfway
       incr halfway
       break
     }
