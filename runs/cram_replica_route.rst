@@ -285,3 +285,18 @@ static drop                     0.55%             0.55%
 router violations, DRC          0, clean          0, clean
 wire length                     119,848 um        119,959 um
 =============================== ================= =====================
+
+ECO stage at ead2b8b
+--------------------
+
+Commit ead2b8b added two steps to the ECO stage's script
+(``flow/common/eco.tcl``) that run in the top only (``DESIGN_NAME`` is
+``cram_top``), which made the replica's ECO stamp stale. The stage ran
+again on a copy of the replica's build folder (``make -f flow/flow.mk
+LEVEL=cram_replica WORK=... eco``, four threads, 1,611 s) from the same
+pre-ECO database. Its netlist, DEF and SPEF equal the signed-off round's
+line for line (``diff`` after the date lines: 0 lines each), and its log
+gives the same counts (97 nets routed again, worst slack +1.9 ps min and
++35.9 ps max before repair). The build folder's ECO stamp was then taken
+from the copy; the sign-off above stands for the database of the current
+commit. The allocator's ECO has not been run again with that script.
