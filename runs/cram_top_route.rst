@@ -409,3 +409,73 @@ Hold misses only on spare flip-flops' scan inputs, which the ECO round's
 hold repair is for; that round, DRC, LVS and the whole run have not run on
 this top.
 
+
+Rebuild at 14afce2
+------------------
+
+The top was built again inside ``make`` (``make -f flow/flow.mk
+LEVEL=cram_top final``, twelve threads) on the same partition views, with
+the return register aligned under the merge columns and a 3 um row halo
+(c74a998, ``runs/cram_top_groute.rst``, runs 16 and 17), the clock budget's
+shared-driver fix (320a6b7, ``runs/clock_budget.rst``) and sink clusters
+of at most 30 um in the top's tree (14afce2). Two earlier starts of this
+build were stopped at their global route: the first for the budget's
+128.9 ps overshoot, the second for the 87 groups that the first version
+of its fix split.
+
+* Placement: ``Return register: 1024 flip-flops in 43 columns``; slow
+  corner WNS -87.2 ps at one endpoint, ``u_replica3/scan_out[8]`` to
+  ``scan_out[62]``.
+* Clock tree::
+
+    [INFO FLW-0995] Clock budget: 83 groups at 530 ps, farthest 13.7 ps off, 418 delay buffers, 5 groups split from a shared driver.
+    [INFO RSZ-0032] Inserted 200 hold buffers.
+    [INFO FLW-0941] Mean arrival of clk at the registers, slow corner: 534.9 ps.
+    [INFO FLW-0941] Mean arrival of clk at the registers, fast corner: 347.8 ps.
+
+  Setup after the stage's repair: -72.7 ps at the same single endpoint
+  (``scan_out[62]``), which repair did not change; hold +5.7 ps. The
+  cause: repair at placement put the buffer of ``u_replica3/scan_out[8]``
+  183 um from the pin, beyond the partition, and detailed placement moved
+  it to the return region's south-east corner (x = 239.5 um, y = 207.9
+  um), so the path has two wires of about 200 um. With the 1 um halo of
+  the build at b3b9f6d the same buffer stood in the spine 5 um from the
+  pin. The ECO stage now moves such a buffer beside its partition pin
+  (ead2b8b).
+* Spare flip-flops: every leaf driver within 27.6 um of its spare at the
+  clock-tree stage (64.8 um before the 30 um cluster limit).
+* Global route, 30 congestion iterations (about 64 minutes)::
+
+    M4 1   M5 11   M6 451   M7 10   total 473
+
+  By area (gcell reader of ``5_1_grt.odb``): 447 in the return region,
+  7 at ``u_replica3``'s spine edge (362 in run 14), 11 west of
+  ``u_alloc``. The return region's overflow lies on M6 in the gcell rows
+  where ``u_alloc``'s east pins stand nine to a gcell, one on every M6
+  track: the east buses leave there on M6 and cross a fence now spread
+  with flip-flops (runs 16 to 18 of the global-route record).
+* Detailed route, ten iterations (about 48 minutes)::
+
+    4141, 636, 346, 231, 208, 181, 175, 165, 146, 135, 128 violations
+
+  Of the 128 (shorts 124: M4 53, M6 51, M5 18; M5 spacing 3; one V6 cut
+  spacing), 59 name ``u_replica3`` and a ``lane_data3`` net, and the rest
+  lie at the other replicas' lane edges (``lane_data1`` 17, ``lane_data2``
+  17, ``lower_lanes`` 16) and 7 at ``u_alloc``. The guides show the cause:
+  in the gcells of the spine next to ``u_replica3``'s lane pins M4 and M5
+  are full (10 to 11 of 11 and 11 to 12 of 12 tracks), since every lane
+  bit crosses them on M4 between its pin and its merge column, so the
+  global router brought some lane nets to their pins from over the
+  partition (``lane_data3[645]``: down the spine to the central channel,
+  east on M6, up M7 over ``u_replica3``, and down to the M4 pin inside the
+  pin band), where the abstract obstructs M4 and M6 up to the edge; the
+  band is open on M3 and M5 only.
+* Final stage: every supply shape connected; the flow's drop of the top's
+  own cells 0.69% (VDD) and 0.68% (VSS).
+
+.. image:: img/cram_top_route.png
+   :width: 400
+
+The route stage's database (cells only). The return register now stands
+spread over its fence in the return region; a column of buffers remains
+along the spine's east edge beside ``u_replica3``.
