@@ -75,14 +75,16 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 982 "ECO: $buffered input ports buffered."
 
-# In the top, a buffer that a partition's output pin drives alone, over
-# 100 um from the pin, moves beside it. Repair at placement put such a
-# buffer over u_replica3, 183 um from its scan_out[8] pin, and detailed
-# placement moved it on to the return region's corner, which left two
-# wires of about 200 um on the path to the port scan_out[62] (-72.7 ps at
-# the clock-tree stage of commit 14afce2). Partitions hold no partition.
+# In the top, a partition output pin whose one load is a buffer over 100 um
+# away gets a buffer of its own beside the pin, at the nearest point of a
+# row. Repair at placement put such a buffer over u_replica3, 183 um from
+# its scan_out[8] pin, and detailed placement moved it on to the return
+# region's corner, so the partition's weak output drove the whole wire
+# (-72.7 ps at the port scan_out[62] at the clock-tree stage of commit
+# 14afce2). Moving that buffer instead left it where the legalizer found no
+# site. Partitions hold no partition.
 if {$::env(DESIGN_NAME) eq "cram_top"} {
-  set pulled 0
+  set pin_buffers 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match cram_* [[$inst getMaster] getName]]} {
       continue
@@ -96,21 +98,34 @@ if {$::env(DESIGN_NAME) eq "cram_top"} {
       if {[llength $loads] != 1} {
         continue
       }
-      set buffer [[lindex $loads 0] getInst]
-      if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} {
+      set load [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$load getMaster] getName]]} {
         continue
       }
       lassign [$iterm getAvgXY] found pin_x pin_y
-      lassign [$buffer getLocation] x y
+      lassign [$load getLocation] x y
       if {abs($x - $pin_x) + abs($y - $pin_y) <= 100 * $dbu} {
         continue
       }
-      $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-      $buffer setPlacementStatus PLACED
-      incr pulled
+      # the point of a row nearest the pin
+      set best ""
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        set rx [expr {min(max($pin_x, [$box xMin]), [$box xMax] - 2 * $dbu)}]
+        set ry [expr {[$box yMin] + [$box dy] / 2}]
+        set d [expr {abs($rx - $pin_x) + abs($ry - $pin_y)}]
+        if {$best eq "" || $d < [lindex $best 0]} {
+          set best [list $d $rx $ry]
+        }
+      }
+      regsub -all {\W+} [$inst getName]_[[$iterm getMTerm] getName] _ name
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -location [list [expr {double([lindex $best 1]) / $dbu}] [expr {double([lindex $best 2]) / $dbu}]] \
+        -buffer_name ${name}_pin_buffer
+      incr pin_buffers
     }
   }
-  utl::info FLW 946 "ECO: $pulled buffers moved beside the partition output pins that drive them."
+  utl::info FLW 946 "ECO: $pin_buffers partition outputs buffered beside their pins."
 }
 
 # A scan port can lie 150 um from its chain's end, and the one wire between
