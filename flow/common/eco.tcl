@@ -75,6 +75,31 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 982 "ECO: $buffered input ports buffered."
 
+# A buffer after the driver of NET at (X, Y) in dbu, made in the database
+# and left to the legalization below with the other new cells. In the top,
+# insert_buffer legalized all of the top's 10,920 cells at each call of the
+# halfway step (about 70 s each, 231 calls), after the pin buffers below.
+proc eco_buffer {net x y name cell} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set out [odb::dbNet_create $block ${name}_out]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # In the top, a partition output pin whose one load is a buffer over 100 um
 # away gets a buffer of its own beside the pin, at the nearest point of a
 # row. Repair at placement put such a buffer over u_replica3, 183 um from
@@ -119,9 +144,7 @@ if {$::env(DESIGN_NAME) eq "cram_top"} {
         }
       }
       regsub -all {\W+} [$inst getName]_[[$iterm getMTerm] getName] _ name
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
-        -location [list [expr {double([lindex $best 1]) / $dbu}] [expr {double([lindex $best 2]) / $dbu}]] \
-        -buffer_name ${name}_pin_buffer
+      eco_buffer $net [lindex $best 1] [lindex $best 2] ${name}_pin_buffer BUFx4_ASAP7_75t_L
       incr pin_buffers
     }
   }
@@ -224,8 +247,13 @@ foreach bterm [$block getBTerms] {
           set location [list [expr {double([lindex $best 1]) / $dbu}] [expr {double([lindex $best 2]) / $dbu}]]
         }
       }
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
-        -location $location -buffer_name ${name}_halfway
+      if {$::env(DESIGN_NAME) eq "cram_top"} {
+        eco_buffer $net [expr {[lindex $location 0] * $dbu}] [expr {[lindex $location 1] * $dbu}] \
+          ${name}_halfway BUFx4_ASAP7_75t_L
+      } else {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+          -location $location -buffer_name ${name}_halfway
+      }
       incr halfway
       break
     }
