@@ -339,6 +339,35 @@ the same path at -88.1 ps), which the clock-tree stage's repair is left
 to fix. The top's route stage runs with both (commit c74a998) and thirty
 iterations.
 
+Run 18: return register clear of the allocator's east pin band
+---------------------------------------------------------------
+
+The route stage at 14afce2 (runs 16 and 17's hook, thirty iterations)
+ended its global route at 473, 447 of it on M6 in the return region, in
+the gcell rows where ``u_alloc``'s east pins stand nine to a gcell, one on
+every M6 track (y = 257 to 282 um; a reader of the allocator's pins on its
+east edge counted 10 to 16 M6 pins per um there and at most 4 elsewhere).
+The east buses leave on M6 there and cross the fence, which now holds
+flip-flops and their output nets over its whole height.
+
+The hook now keeps the ``return_data`` flip-flops out of that band: each
+1 um of the allocator's east edge with M6 pins on half its tracks or more,
+and 2 um either side (y = 255 to 284 um in this floorplan), and spreads
+each column over the rest of the fence. A first version that counted
+every east pin (M4 and M6, y = 212.8 to 288.2 um) left the flip-flops 11
+um of height and overflowed by 929. Same trial as run 17 (3 um halo, three
+iterations), on three threads, at the commit after 7268403::
+
+  run                      r3 edge  return region  central ch.  spine  other  total
+  17  aligned              32       472            6            0      23       533
+  18  aligned, band clear  34       246           25            6       0       308
+
+What remains in the return region lies on M6 in the gcell rows of the
+band's lowest pins (y = 257.1 to 259.4 um). The placement read -88.6 ps
+at the slow corner, the same ``scan_out[62]`` path as run 17. The route
+stage has not run with this hook: the top's figures of this pass come from
+the build at 14afce2.
+
 Earlier state
 -------------
 The text below is the state after run 8, before run 13 found the cause of

@@ -86,6 +86,61 @@ proc return_align {} {
   set fx1 [expr {[$fence xMax] - 2 * $margin}]
   set fy0 [expr {[$fence yMin] + $margin}]
   set fy1 [expr {[$fence yMax] - 2 * $margin}]
+  # Where the allocator's east pins stand densest they fill every M6 track
+  # of a gcell row, and their nets cross the fence eastward on those rows;
+  # the flip-flops and their output nets keep out of that band (each 1 um
+  # of the edge that holds M6 pins on half its tracks or more, and 2 um
+  # either side), which a first alignment over the whole fence left with
+  # 447 global-route overflow on M6 there.
+  set alloc [$block findInst u_alloc]
+  set alloc_east [[$alloc getBBox] xMax]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set per_um [expr {double($dbu) / [$m6 getPitch]}]
+  set counts {}
+  foreach iterm [$alloc getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {abs([$box xMax] - $alloc_east) > 0.2 * $dbu} {
+      continue
+    }
+    set on_m6 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m6} {
+          set on_m6 1
+        }
+      }
+    }
+    if {$on_m6} {
+      dict incr counts [expr {[$box yMin] / $dbu}]
+    }
+  }
+  set band_low ""
+  set band_high ""
+  dict for {um count} $counts {
+    if {$count >= $per_um / 2} {
+      set band_low [expr {$band_low eq "" ? $um * $dbu : min($band_low, $um * $dbu)}]
+      set band_high [expr {$band_high eq "" ? ($um + 1) * $dbu : max($band_high, ($um + 1) * $dbu)}]
+    }
+  }
+  set spans [list [list $fy0 $fy1]]
+  if {$band_low ne ""} {
+    set band_low [expr {$band_low - 2 * $dbu}]
+    set band_high [expr {$band_high + 2 * $dbu}]
+    set spans {}
+    if {$band_low > $fy0} {
+      lappend spans [list $fy0 [expr {min($fy1, $band_low)}]]
+    }
+    if {$band_high < $fy1} {
+      lappend spans [list [expr {max($fy0, $band_high)}] $fy1]
+    }
+  }
+  set usable 0
+  foreach span $spans {
+    set usable [expr {$usable + [lindex $span 1] - [lindex $span 0]}]
+  }
   set columns {}
   foreach inst [$block getInsts] {
     if {![regexp {^return_data\\?\[[0-9]+\\?\]} [$inst getName]]} {
@@ -120,12 +175,21 @@ proc return_align {} {
   foreach x $column_xs {
     set members [lsort -integer -index 0 [dict get $columns $x]]
     set count [llength $members]
-    set step [expr {double($fy1 - $fy0) / $count}]
+    set step [expr {double($usable) / $count}]
     set new_x [expr {$fx0 + round(double($x - $spine_x0) / ($spine_x1 - $spine_x0) * ($fx1 - $fx0))}]
     set rank 0
     foreach member $members {
       set inst [lindex $member 1]
-      set new_y [expr {$fy0 + round(($rank + ($column % 3) / 3.0) * $step)}]
+      # the offset along the usable spans, bottom to top
+      set offset [expr {($rank + ($column % 3) / 3.0) * $step}]
+      foreach span $spans {
+        lassign $span low high
+        if {$offset < $high - $low || $span eq [lindex $spans end]} {
+          set new_y [expr {round($low + min($offset, $high - $low))}]
+          break
+        }
+        set offset [expr {$offset - ($high - $low)}]
+      }
       $inst setLocation $new_x $new_y
       $inst setPlacementStatus PLACED
       incr rank
@@ -133,7 +197,8 @@ proc return_align {} {
     }
     incr column
   }
-  utl::info FLW 945 "Return register: $moved flip-flops in [llength $column_xs] columns under the spine's merge columns."
+  utl::info FLW 945 [format "Return register: %d flip-flops in %d columns under the spine's merge columns, clear of y %s um." \
+    $moved [llength $column_xs] [expr {$band_low eq "" ? "none" : [format "%.1f to %.1f" [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}]]}]]
 }
 return_align
 
