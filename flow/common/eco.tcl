@@ -75,31 +75,6 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 982 "ECO: $buffered input ports buffered."
 
-# A buffer after the driver of NET at (X, Y) in dbu, made in the database
-# and left to the legalization below with the other new cells. In the top,
-# insert_buffer legalized all of the top's 10,920 cells at each call of the
-# halfway step (about 70 s each, 231 calls), after the pin buffers below.
-proc eco_buffer {net x y name cell} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set out [odb::dbNet_create $block ${name}_out]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $out
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $out
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 # In the top, a partition output pin whose one load is a buffer over 100 um
 # away gets a buffer of its own beside the pin, at the nearest point of a
 # row. Repair at placement put such a buffer over u_replica3, 183 um from
@@ -107,7 +82,8 @@ proc eco_buffer {net x y name cell} {
 # region's corner, so the partition's weak output drove the whole wire
 # (-72.7 ps at the port scan_out[62] at the clock-tree stage of commit
 # 14afce2). Moving that buffer instead left it where the legalizer found no
-# site. Partitions hold no partition.
+# site. Each insert_buffer here legalizes the whole top (about 70 s).
+# Partitions hold no partition.
 if {$::env(DESIGN_NAME) eq "cram_top"} {
   set pin_buffers 0
   foreach inst [$block getInsts] {
@@ -144,7 +120,9 @@ if {$::env(DESIGN_NAME) eq "cram_top"} {
         }
       }
       regsub -all {\W+} [$inst getName]_[[$iterm getMTerm] getName] _ name
-      eco_buffer $net [lindex $best 1] [lindex $best 2] ${name}_pin_buffer BUFx4_ASAP7_75t_L
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -location [list [expr {double([lindex $best 1]) / $dbu}] [expr {double([lindex $best 2]) / $dbu}]] \
+        -buffer_name ${name}_pin_buffer
       incr pin_buffers
     }
   }
@@ -164,35 +142,6 @@ proc pin_place {object} {
   lassign [$object getAvgXY] found x y
   return [list $x $y]
 }
-# whether a point (in dbu) lies within TOLERANCE (dbu) of a row; the rows'
-# spans are indexed by their height on first use
-proc near_row {x y tolerance} {
-  if {![info exists ::row_spans]} {
-    set ::row_spans {}
-    set ::row_height 0
-    foreach row [[ord::get_db_block] getRows] {
-      set box [$row getBBox]
-      set ::row_height [expr {max($::row_height, [$box dy])}]
-    }
-    foreach row [[ord::get_db_block] getRows] {
-      set box [$row getBBox]
-      dict lappend ::row_spans [expr {[$box yMin] / $::row_height}] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-    }
-  }
-  for {set index [expr {int(($y - $tolerance) / $::row_height) - 1}]} \
-      {$index <= int(($y + $tolerance) / $::row_height) + 1} {incr index} {
-    if {![dict exists $::row_spans $index]} {
-      continue
-    }
-    foreach span [dict get $::row_spans $index] {
-      lassign $span x0 x1 y0 y1
-      if {$x >= $x0 - $tolerance && $x <= $x1 + $tolerance && $y >= $y0 - $tolerance && $y <= $y1 + $tolerance} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
 # the one other pin of a two-pin net
 proc far_end {net pin} {
   set pins [concat [$net getBTerms] [$net getITerms]]
@@ -201,8 +150,12 @@ proc far_end {net pin} {
   }
   return [lindex [lsearch -all -inline -not -exact $pins $pin] 0]
 }
+# Not in the top: there, in the ECO session, each insert_buffer legalized
+# all of the top's 10,920 cells (about 70 s each), and the step found 231
+# such wires (return data from the register to its port); repair_design
+# below takes their slew.
 set halfway 0
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$::env(DESIGN_NAME) eq "cram_top" ? {} : [$block getBTerms]}] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
@@ -217,43 +170,9 @@ foreach bterm [$block getBTerms] {
     lassign [pin_place $to] x1 y1
     if {abs($x1 - $x0) + abs($y1 - $y0) > 100 * $dbu} {
       regsub -all {\W+} [$bterm getName] _ name
-      set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
-      # In the top the straight midpoint can lie over a partition, far from
-      # any row; the point nearest the middle of either right-angled path,
-      # within its middle third and within 1.5 um of a row, serves instead.
-      if {$::env(DESIGN_NAME) eq "cram_top" && ![near_row [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] 0]} {
-        set dx [expr {abs($x1 - $x0)}]
-        set dy [expr {abs($y1 - $y0)}]
-        set sx [expr {$x1 > $x0 ? 1 : -1}]
-        set sy [expr {$y1 > $y0 ? 1 : -1}]
-        set length [expr {$dx + $dy}]
-        set best ""
-        for {set t [expr {$length / 3.0}]} {$t <= 2.0 * $length / 3.0} {set t [expr {$t + $dbu}]} {
-          foreach first {x y} {
-            if {$first eq "x"} {
-              set px [expr {$x0 + $sx * min($t, $dx)}]
-              set py [expr {$y0 + $sy * max(0.0, $t - $dx)}]
-            } else {
-              set py [expr {$y0 + $sy * min($t, $dy)}]
-              set px [expr {$x0 + $sx * max(0.0, $t - $dy)}]
-            }
-            set off [expr {abs($t - $length / 2.0)}]
-            if {($best eq "" || $off < [lindex $best 0]) && [near_row $px $py [expr {1.5 * $dbu}]]} {
-              set best [list $off $px $py]
-            }
-          }
-        }
-        if {$best ne ""} {
-          set location [list [expr {double([lindex $best 1]) / $dbu}] [expr {double([lindex $best 2]) / $dbu}]]
-        }
-      }
-      if {$::env(DESIGN_NAME) eq "cram_top"} {
-        eco_buffer $net [expr {[lindex $location 0] * $dbu}] [expr {[lindex $location 1] * $dbu}] \
-          ${name}_halfway BUFx4_ASAP7_75t_L
-      } else {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
-          -location $location -buffer_name ${name}_halfway
-      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+        -buffer_name ${name}_halfway
       incr halfway
       break
     }
