@@ -41,4 +41,8 @@ cram_top_route     top       route     79bd969    -14.5     -14.5        -20.4  
 cram_top_groute    top       groute    b3b9f6d    --        --           --           590 / 448    --      runs 14/15, halo 1 / 3 um, 3 it.
 cram_top_route     top       final     b3b9f6d    --        --           --           1,096        645 rt  clock root fixed, 5 it.; flow IR 0.67%
 cram_top_route     top       sign-off  b3b9f6d    +6.5      0            -55.6        1,096        645 rt  --only timing, ir 1.86%, no ECO
+cram_top_groute    top       groute    c74a998    --        --           --           1,065 / 533  --      runs 16/17, register aligned, 3 it.
+cram_top_route     top       CTS       14afce2    -72.7     -72.7        +5.7         --           --      budget 13.7 ps off, 30 um clusters
+cram_top_route     top       route     14afce2    --        --           --           473          128 rt  r3 edge 7 overflow; lane-pin shorts
+cram_top_groute    top       groute    d2ef258    --        --           --           308          --      run 18, register clear of pin band
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================
