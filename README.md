@@ -9,13 +9,13 @@ three levels: the top `cram_top`, the allocator partition `cram_alloc` and
 the replica partition `cram_replica` (four instances). It is built for ASAP7
 at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![cram_top routed](runs/img/cram_top_final.png)
+![cram_top routed](runs/img/cram_top_route.png)
 
-The picture is the routed top of the first full pass
-(`runs/cram_top_route.rst`, second pass): the four replicas around the
-spine, the allocator at the north-west, the lane merge in the spine in
-columns at its bits' heights, the return register at the spine's top and
-the ring node at its foot.
+The picture is the top's route stage at commit 14afce2 (cells only;
+`runs/cram_top_route.rst`, rebuild at 14afce2): the four replicas around
+the spine, the allocator at the north-west, the lane merge in the spine in
+columns at its bits' heights, the return register spread over its fence
+above the spine's top, and the ring node at the spine's foot.
 
 ## Targets and results
 
@@ -24,8 +24,12 @@ each run's commit. The partitions' figures come from their whole sign-off
 runs on the ECO round of commit cf11710 (sources of commit 79bd969), which
 end in SIGNOFF PASS for `cram_replica` and `cram_alloc`. The top's layout
 figures marked "first pass" come from commits 0cfdbf3, 10e8d56 and c502578;
-this pass's top was built on the partitions' routed views and is not yet
-through its final stage. Function
+this pass's top was built on the partitions' routed views, last with the
+flow inputs of commit 14afce2 through its final stage, and its ECO round
+with the ECO script of commit f884c24. The placement hook of d2ef258 and
+later (return register clear of the allocator's east pin band) has not
+been through the top's route stage, so a rebuild from this commit places
+the top again. Function
 figures come from the partitions' whole sign-off runs, which run the bench
 at the top with each partition in place. Every figure that rests on the
 SRAM's typical-only view is an estimate. The top is not signed off.
@@ -41,13 +45,13 @@ SRAM's typical-only view is an estimate. The top is not signed off.
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +2.4 ps, hold +8.4 ps, port-register skew 19.3 ps, IR 0.73%, DRC and LVS clean | `runs/cram_alloc_route.rst`, ECO round at cf11710 |
 | cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +2.3 ps, hold +7.8 ps, frozen against A0; GDS XOR: no front-end difference | `runs/b0_layout.rst`, run 4 |
 | cram_top routed, both modes, SS and FF | no negative slack | rebuild at b3b9f6d, before its ECO round (sign-off slack, clocks, electrical, ir, grid, levels only): setup +6.5 ps, hold -55.6 ps at FF on spare scan inputs only, port skew 40.5 ps, slew met, one spare clock pin at 99.5 ps at TT; route stage of 79bd969: crossings and constrained pass | `runs/cram_top_route.rst` |
-| cram_top global route | no overflow | route stage at 79bd969: 673 after 30 iterations (M6 483, M5 135); rebuild at b3b9f6d: 1,096 after 5; trial 13: 542 after 3, 110 after 30; before the transition-layer fix 14,976 | `runs/cram_top_groute.rst`, run 13 |
-| routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top: 206 router violations at 79bd969 (190 of them along `u_replica3`'s spine edge), 645 in the rebuild at b3b9f6d (five global-route iterations); DRC and LVS not run on this pass's top | route records |
+| cram_top global route | no overflow | route stage at 14afce2: 473 after 30 iterations (447 in the return region at `u_alloc`'s east pin band, 7 at `u_replica3`'s spine edge); trial 18 with the register clear of that band: 308 after 3 (d2ef258, not yet routed); 79bd969: 673 | `runs/cram_top_groute.rst`, runs 16-18; `runs/cram_top_route.rst` |
+| routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top: 128 router violations in the route stage at 14afce2 (lane-pin access at the replicas' edges; 206 at 79bd969); DRC and LVS not run on this pass's top | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
 | SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2%, top 0.05% placed (first pass) | `scripts/targets.sh`, placement log |
 | SRAM power at full read rate | at most 3.5 mW each | 3.25 and 3.35 mW (estimate) | `scripts/targets.sh cram_replica` |
 | static IR drop | partitions 1.0%, top 2.0% | replica 0.55%, allocator 0.73%, top 1.86% (sign-off ir on the rebuild at b3b9f6d; first pass 20.1%) | sign-off ir; `runs/cram_top_route.rst` |
-| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top at 79bd969 routed: 97 clusters, 5.51%, reach 13.95 um, 76 of 97 flops off a local leaf (fails) | placement logs, `scripts/check_spares.tcl` |
+| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top at 14afce2 (clock-tree stage): 93 clusters, 5.36%, reach 13.86 um, every spare flop's leaf driver within 27.6 um (check passes with the leaf rule of 237084a; not yet run on the final database) | placement logs, `scripts/check_spares.tcl` |
 | clock insertion and skew, flat | at most 595 ps, 100 ps | first pass: 554.7 ps, skew 183.9 ps slow (fails); this pass's top tree put its 89 clock groups within 25.8 ps of 530 ps at CTS | `make flat`; `runs/clock_budget.rst` |
 | scan | every flip-flop on a chain of at most 200, shift through every chain | first pass: 74 chains, 11,436 flip-flops, all shift | `runs/scan_shift.rst` |
 
@@ -72,16 +76,19 @@ constrained and crossings checks called for; B0 changes no file of `rtl/`.
 
 Open, with figures and causes in `signoff/pending` and the run records:
 
-- the top on this pass's routed views: its route stage (79bd969) left
-  673 global-route overflow and 206 router violations, mostly along
-  `u_replica3`'s spine edge (cause not found), and its final stage stopped
-  on the clock root's VDD pin, which sat on a VSS rail after the core
-  inset; the rebuild with the fix (b3b9f6d) meets setup (+6.5 ps), slew
-  and the 2.0% drop share (1.86%) before any ECO round, misses hold on
-  spare scan inputs (-55.6 ps at FF) and one spare clock pin's slew, and
-  ended detailed routing with 645 violations; 76 of 97 top spare
-  flip-flops are off a local leaf; the top's DRC, LVS and ECO round have
-  not run on this pass;
+- the top on this pass's routed views. The cause of the overflow and
+  router violations along `u_replica3`'s spine edge was the return
+  register packed against its fence's east side; aligned under the merge
+  columns (c74a998), the route stage at 14afce2 left 7 overflow there,
+  but 447 in the return region where the allocator's east pins fill every
+  M6 track (a hook that keeps the register out of that band, d2ef258, took
+  a trial from 533 to 308 and has not been routed), and 128 router
+  violations at the replicas' lane pins, where M4 and M5 beside the pins
+  are full and the abstracts obstruct M4 and M6 to the edge (cause found,
+  no fix yet). The ECO round of that build, the top's DRC, LVS and whole
+  sign-off, and the spare check on its final database are open; the
+  earlier rebuild at b3b9f6d met setup, slew and the 2.0% drop share
+  (1.86%) before any ECO round;
 - flat clock skew with the clock budget (`make flat`) on this pass's top;
 - B0: the top in B0 (the allocator in B0 ends in SIGNOFF PASS), the
   hand-off set and release 1.0;
