@@ -283,7 +283,12 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        overflow over the partitions from 516 to 3 (run 11), and the west
        buses stayed off M7 over ``u_replica2`` until the router's
        transition-layer halving of M7 over the partitions was left out
-       (run 13, 14,976 to 542 in three iterations).
+       (run 13, 14,976 to 542 in three iterations). Pin access is not
+       closed: the band is open only on the layers beside the pin layer,
+       and in the route stage at 14afce2 (``runs/cram_top_route.rst``) 128
+       router violations remain at the replicas' M4 lane pins, where the
+       spine's M4 and M5 beside the pins are full and lane nets come to
+       their pins from over the partition.
    * - C2
      - The partitions' registers sat 215 to 225 ps behind their clock pins,
        the top's own registers averaged about 403 ps and the partition pins
@@ -297,7 +302,9 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        target with delay buffers after the tree is built. The top is built
        on the partitions' routed views inside ``make``.
      - ``runs/clock_budget.rst`` (trial: 89 groups within 20.9 ps of the
-       target), the top's clock-tree stage and ``make flat``.
+       target; the top's clock-tree stage at 14afce2: 83 groups within
+       13.7 ps, after a shared-driver overshoot of 128.9 ps was fixed) and
+       ``make flat``, which has not run on this pass's top.
    * - C3
      - The top's core stopped 0.27 um inside the north edge while the M5
        port pins are 0.4 um deep, so no stripe reached the north VSS rail
@@ -325,7 +332,14 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        sign-off clocks check: the replica's port-register skew is 19.3 ps
        and both partitions pass their clocks check in whole runs that end
        in SIGNOFF PASS (``runs/cram_replica_route.rst``, ECO round at
-       cf11710); the top's spares are not yet checked on a final database.
+       cf11710). In the top the tree builder gave spares far from any
+       functional flip-flop leaves of their own, up to 65 um from their
+       driver (99.5 ps of clock slew at b3b9f6d); with sink clusters of at
+       most 30 um (14afce2) every spare's leaf driver is within 27.6 um.
+       The spare check's leaf rule now takes the builder's leaf, spares-only
+       leaves included, with driver and sinks within 50 um (237084a); it
+       passes on the top's clock-tree database and has not run on a final
+       one.
    * - C5
      - ``rst_n`` entered at the south-west corner, about 314 um of buffered
        route from ``u_alloc``, about 251 ps against the 200 ps that its
