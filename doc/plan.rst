@@ -377,7 +377,11 @@ tree builder alone left its leaves about 120 ps apart and the partitions'
 registers about 150 ps after the top's. The partitions' own spread, about
 55 ps, then sets most of the skew, and their latest registers stay about
 40 ps under the 595 ps limit. Spare flip-flops are ordinary sinks of each
-level's tree builder, so every spare keeps the leaf that A0 gives it.
+level's tree builder, so every spare keeps the leaf that A0 gives it. In
+the top the builder's sink clusters are at most 30 um across, since the
+spares in its empty strips otherwise shared leaves whose drivers stood up
+to 65 um away. A group whose registers share their driver with further
+stages of the tree gets a buffer of its own before its delay.
 
 The limits are 595 ps of insertion delay and 100 ps of skew over all
 partitions, both measured flat from the ``clk`` port. The longest wire from
@@ -599,6 +603,17 @@ makes it the busiest area after the spine. This figure assumes that the
 return registers sit under their pins. The top-level global route on the
 partitions' abstracts gives the measured overflow of all these cuts before
 the partition sizes are frozen.
+
+The return register stands in a fence between ``u_alloc`` and
+``u_replica3`` above the spine's top. Left to global placement, it packed
+against the fence's east side, so every merged bit ran up the spine's east
+edge and the overflow stepped onto ``u_replica3``'s M6 and M7. The
+placement hook therefore sets each ``return_data`` flip-flop in the column
+of the upper merge cell that drives it, scaled onto the fence's width, and
+spreads each column over the fence's height, clear of the band where the
+allocator's east pins fill every M6 track (``runs/cram_top_groute.rst``,
+runs 16 to 18). The output side, clk-to-output into the 450 ps port
+budget, takes the longer wires to the ports.
 
 Grant and update wires
 ~~~~~~~~~~~~~~~~~~~~~~
