@@ -479,3 +479,46 @@ of its fix split.
 The route stage's database (cells only). The return register now stands
 spread over its fence in the return region; a column of buffers remains
 along the spine's east edge beside ``u_replica3``.
+
+ECO round of the build at 14afce2: not run
+------------------------------------------
+
+Three starts of ``make -f flow/flow.mk LEVEL=cram_top eco`` on the final
+database of 14afce2 stopped before the round's repairs:
+
+* ead2b8b: the step that moved the buffer of ``u_replica3/scan_out[8]``
+  (and eleven like it) beside its partition pin left those buffers where
+  the legalizer found no site (DPL-0036 in a trial session), and while
+  they stood off the rows every ``insert_buffer`` of the halfway step
+  legalized all 10,908 cells of the top, about 90 s a call. Stopped after
+  10 of 231 calls.
+* 02f3102: a buffer of its own at the row point nearest each such pin
+  instead (12 pins). In the ECO session every ``insert_buffer`` still
+  legalized the whole top, about 70 s a call; a trial session that loaded
+  the database without timing placed all 243 buffers in 2 s, which is why
+  the step looked fast. Stopped.
+* 7268403: the buffers made in the database instead; ``repair_design``
+  then stopped on ``EST-0104 inconsistent parasitics state`` (the new nets
+  had no parasitics among the extracted ones).
+
+The script now (f884c24) buffers the twelve partition outputs with
+``insert_buffer`` (about 14 minutes) and leaves the halfway step out in
+the top, where ``repair_design`` takes the 231 long return-data wires'
+slew. A trial session with the database-made buffers had put
+``scan_out[62]`` at +185 ps in the global-route estimate.
+
+The fourth start, at f884c24, rebuilt the top from its floorplan: the
+placement hook had changed in d2ef258 (return register clear of the
+allocator's pin band), which is an input of the floorplan stage, so make
+placed the top again before the ECO round, as the stamps require. The
+build at 14afce2 thus has no ECO round, and its databases up to the clock
+tree were replaced. The rebuild at d2ef258::
+
+  [INFO FLW-0945] Return register: 1024 flip-flops in 43 columns under the spine's merge columns, clear of y 255.0 to 284.0 um.
+  [INFO FLW-0931] Placed slow corner: WNS -88.6, TNS -88.6.
+  [INFO FLW-0995] Clock budget: 86 groups at 530 ps, farthest 11.6 ps off, 445 delay buffers, 3 groups split from a shared driver.
+  [INFO RSZ-0032] Inserted 171 hold buffers.
+
+with setup -70.5 ps after the clock-tree stage's repair, at the same
+``scan_out[62]`` endpoint, and hold +7.5 ps. Its route stage was running
+when this record was written.
