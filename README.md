@@ -24,12 +24,12 @@ each run's commit. The partitions' figures come from their whole sign-off
 runs on the ECO round of commit cf11710 (sources of commit 79bd969), which
 end in SIGNOFF PASS for `cram_replica` and `cram_alloc`. The top's layout
 figures marked "first pass" come from commits 0cfdbf3, 10e8d56 and c502578;
-this pass's top was built on the partitions' routed views, last with the
-flow inputs of commit 14afce2 through its final stage, and its ECO round
-with the ECO script of commit f884c24. The placement hook of d2ef258 and
-later (return register clear of the allocator's east pin band) has not
-been through the top's route stage, so a rebuild from this commit places
-the top again. Function
+this pass's top was built on the partitions' routed views; the latest
+top through its final stage is the build with the flow inputs of commit
+14afce2, which has no ECO round. A rebuild with the placement hook of
+d2ef258 (return register clear of the allocator's east pin band) was in
+its route stage at this commit. No ECO round and no whole sign-off of this
+pass's top has run. Function
 figures come from the partitions' whole sign-off runs, which run the bench
 at the top with each partition in place. Every figure that rests on the
 SRAM's typical-only view is an estimate. The top is not signed off.
@@ -85,9 +85,10 @@ Open, with figures and causes in `signoff/pending` and the run records:
   a trial from 533 to 308 and has not been routed), and 128 router
   violations at the replicas' lane pins, where M4 and M5 beside the pins
   are full and the abstracts obstruct M4 and M6 to the edge (cause found,
-  no fix yet). The ECO round of that build, the top's DRC, LVS and whole
-  sign-off, and the spare check on its final database are open; the
-  earlier rebuild at b3b9f6d met setup, slew and the 2.0% drop share
+  no fix yet). The ECO round (its three starts on the 14afce2 build
+  stopped, the fourth rebuilt the top from floorplan), the top's DRC, LVS
+  and whole sign-off, and the spare check on a final database are open;
+  the earlier rebuild at b3b9f6d met setup, slew and the 2.0% drop share
   (1.86%) before any ECO round;
 - flat clock skew with the clock budget (`make flat`) on this pass's top;
 - B0: the top in B0 (the allocator in B0 ends in SIGNOFF PASS), the
