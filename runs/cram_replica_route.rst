@@ -299,4 +299,7 @@ line for line (``diff`` after the date lines: 0 lines each), and its log
 gives the same counts (97 nets routed again, worst slack +1.9 ps min and
 +35.9 ps max before repair). The build folder's ECO stamp was then taken
 from the copy; the sign-off above stands for the database of the current
-commit. The allocator's ECO has not been run again with that script.
+commit. Later commits changed the script's top-only steps again; the
+stage ran once more on a fresh copy with the script of f884c24 (1,657 s)
+and again equals the signed-off round line for line in netlist, DEF and
+SPEF, and the build folder's stamp was taken from that run.
