@@ -244,3 +244,15 @@ The whole sign-off (``signoff run signoff/cram_alloc.toml -j 3``) then
 passed every check but record; electrical and slack failed only on their
 pending rows, which were removed, and record failed on the setup slack,
 +2.4 ps against the -20.4 ps recorded for the first pass.
+
+ECO stage at f884c24
+--------------------
+
+The ECO stage's script gained steps that run in the top only (commits
+ead2b8b to f884c24), which made the allocator's ECO stamp stale. The stage
+ran again on a copy of the allocator's build folder (``make -f
+flow/flow.mk LEVEL=cram_alloc WORK=... eco``, eight threads, 1,798 s) from
+the same pre-ECO database with the script of f884c24. Its netlist, DEF and
+SPEF equal the signed-off round's line for line (``diff`` after the date
+lines: 0 lines each), and the build folder's stamp was taken from that
+run; the sign-off above stands for the database of the current commit.
