@@ -22,7 +22,9 @@ above the spine's top, and the ring node at the spine's foot.
 Each row names the run that made its figure, and `runs/runs.rst` gives
 each run's commit. The partitions' figures come from their whole sign-off
 runs on the ECO round of commit cf11710 (sources of commit 79bd969), which
-end in SIGNOFF PASS for `cram_replica` and `cram_alloc`. The top's layout
+end in SIGNOFF PASS for `cram_replica` and `cram_alloc`; the ECO stage
+with the script of f884c24 reproduces both rounds' netlists, DEF and SPEF
+exactly. The top's layout
 figures marked "first pass" come from commits 0cfdbf3, 10e8d56 and c502578;
 this pass's top was built on the partitions' routed views; the latest
 top through its final stage is the build with the flow inputs of commit
@@ -105,11 +107,10 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It passed on a clean checkout of commit 413360b with an empty HOME (18
-checks passed, none failed, 15 minutes), as it did on eeb1814, 6d5add8 and
-a3dc06d; the later commits change documents, run records and the top's
-global-route setting (the routing section of `flow/cram_top/config.mk`,
-which no CI stage reads). It runs `signoff run
+It passed on a clean checkout of commit f48043b with an empty HOME (18
+checks passed, none failed, about 17 minutes), as it did on cc18511,
+413360b, 6d5add8 and a3dc06d; the later commits change run records only.
+It runs `signoff run
 signoff/cram_top.toml --only lock,design,bench,coverage,mutants`,
 the four-state Icarus run, the proof of the constant lane selects, the flow
 through global placement of `cram_alloc` with its checks and the floorplan
