@@ -108,7 +108,7 @@ The test command, which continuous integration runs on a clean checkout:
     make ci
 
 It passed on a clean checkout of commit f48043b with an empty HOME (18
-checks passed, none failed, about 17 minutes), as it did on cc18511,
+checks passed, none failed, under 20 minutes), as it did on cc18511,
 413360b, 6d5add8 and a3dc06d; the later commits change run records only.
 It runs `signoff run
 signoff/cram_top.toml --only lock,design,bench,coverage,mutants`,
