@@ -520,5 +520,17 @@ tree were replaced. The rebuild at d2ef258::
   [INFO RSZ-0032] Inserted 171 hold buffers.
 
 with setup -70.5 ps after the clock-tree stage's repair, at the same
-``scan_out[62]`` endpoint, and hold +7.5 ps. Its route stage was running
-when this record was written.
+``scan_out[62]`` endpoint, and hold +7.5 ps. Its global route (thirty
+iterations, about 57 minutes) ended at::
+
+  M4 3   M5 7   M6 242   M7 5   total 257
+
+against 473 at 14afce2: 220 in the return region (447), 10 at
+``u_replica3``'s spine edge, 7 at ``u_replica2``'s and 18 in the central
+channel (gcell reader of ``5_1_grt.odb``). The return region's rest lies
+on M6 in a few gcell rows of the allocator's densest east pins (y = 259.4
+um: 79, y = 279.3 um: 49, y = 257.1 to 257.6 um: 47), where every M6
+track of a gcell holds a pin and the east buses leave straight along
+their rows. Detailed routing had started when this record was written,
+so zero overflow was not reached before it, as the plan's rule asks; the
+pins' spacing on the allocator's east edge is the next cause to remove.

@@ -45,4 +45,5 @@ cram_top_groute    top       groute    c74a998    --        --           --     
 cram_top_route     top       CTS       14afce2    -72.7     -72.7        +5.7         --           --      budget 13.7 ps off, 30 um clusters
 cram_top_route     top       route     14afce2    --        --           --           473          128 rt  r3 edge 7 overflow; lane-pin shorts
 cram_top_groute    top       groute    d2ef258    --        --           --           308          --      run 18, register clear of pin band
+cram_top_route     top       groute    d2ef258    -70.5     -70.5        +7.5         257          --      register clear of pin band; CTS WNS
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================

@@ -30,7 +30,7 @@ this pass's top was built on the partitions' routed views; the latest
 top through its final stage is the build with the flow inputs of commit
 14afce2, which has no ECO round. A rebuild with the placement hook of
 d2ef258 (return register clear of the allocator's east pin band) was in
-its route stage at this commit. No ECO round and no whole sign-off of this
+its detailed route at this commit (global route: 257 overflow). No ECO round and no whole sign-off of this
 pass's top has run. Function
 figures come from the partitions' whole sign-off runs, which run the bench
 at the top with each partition in place. Every figure that rests on the
@@ -47,7 +47,7 @@ SRAM's typical-only view is an estimate. The top is not signed off.
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +2.4 ps, hold +8.4 ps, port-register skew 19.3 ps, IR 0.73%, DRC and LVS clean | `runs/cram_alloc_route.rst`, ECO round at cf11710 |
 | cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +2.3 ps, hold +7.8 ps, frozen against A0; GDS XOR: no front-end difference | `runs/b0_layout.rst`, run 4 |
 | cram_top routed, both modes, SS and FF | no negative slack | rebuild at b3b9f6d, before its ECO round (sign-off slack, clocks, electrical, ir, grid, levels only): setup +6.5 ps, hold -55.6 ps at FF on spare scan inputs only, port skew 40.5 ps, slew met, one spare clock pin at 99.5 ps at TT; route stage of 79bd969: crossings and constrained pass | `runs/cram_top_route.rst` |
-| cram_top global route | no overflow | route stage at 14afce2: 473 after 30 iterations (447 in the return region at `u_alloc`'s east pin band, 7 at `u_replica3`'s spine edge); trial 18 with the register clear of that band: 308 after 3 (d2ef258, not yet routed); 79bd969: 673 | `runs/cram_top_groute.rst`, runs 16-18; `runs/cram_top_route.rst` |
+| cram_top global route | no overflow | rebuild at d2ef258 (register clear of `u_alloc`'s east pin band): 257 after 30 iterations, 220 of it in the return region at that band's densest pins; route stage at 14afce2: 473 (7 at `u_replica3`'s spine edge); 79bd969: 673 | `runs/cram_top_groute.rst`, runs 16-18; `runs/cram_top_route.rst` |
 | routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top: 128 router violations in the route stage at 14afce2 (lane-pin access at the replicas' edges; 206 at 79bd969); DRC and LVS not run on this pass's top | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
 | SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2%, top 0.05% placed (first pass) | `scripts/targets.sh`, placement log |
@@ -83,8 +83,8 @@ Open, with figures and causes in `signoff/pending` and the run records:
   register packed against its fence's east side; aligned under the merge
   columns (c74a998), the route stage at 14afce2 left 7 overflow there,
   but 447 in the return region where the allocator's east pins fill every
-  M6 track (a hook that keeps the register out of that band, d2ef258, took
-  a trial from 533 to 308 and has not been routed), and 128 router
+  M6 track (with the register kept out of that band, d2ef258, the global
+  route ended at 257, 220 of it at the densest of those pins), and 128 router
   violations at the replicas' lane pins, where M4 and M5 beside the pins
   are full and the abstracts obstruct M4 and M6 to the edge (cause found,
   no fix yet). The ECO round (its three starts on the 14afce2 build
