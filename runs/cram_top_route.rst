@@ -534,3 +534,22 @@ track of a gcell holds a pin and the east buses leave straight along
 their rows. Detailed routing had started when this record was written,
 so zero overflow was not reached before it, as the plan's rule asks; the
 pins' spacing on the allocator's east edge is the next cause to remove.
+
+Drop map of the rebuild at b3b9f6d
+----------------------------------
+
+``scripts/ir_map.py build/signoff/cram_top_b3b9f6d/ir 0.7 2.0
+runs/img/cram_top_ir.png`` draws sign-off's voltage lists of that
+``--only`` run (the run whose drop read 1.86%): VDD drop on the left, VSS
+rise on the right, 1 um squares coloured by their worst pin, red at the
+top's 2.0% share (14.0 mV at 0.7 V), black where no pin lies (the
+partitions show only the pins of their abstracts)::
+
+  ir_map: VDD worst 5.71 mV (0.82%) at (196.1, 55.2), 99352 pins
+  ir_map: VSS worst 13.05 mV (1.86%) at (61.1, 247.5), 99352 pins
+
+.. image:: img/cram_top_ir.png
+   :width: 500
+
+The script stops with exit status 1 on an empty list (seen on a header-only
+file). No sign-off drop run has been made on a later top of this pass.
