@@ -52,7 +52,7 @@ SRAM's typical-only view is an estimate. The top is not signed off.
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
 | SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2%, top 0.05% placed (first pass) | `scripts/targets.sh`, placement log |
 | SRAM power at full read rate | at most 3.5 mW each | 3.25 and 3.35 mW (estimate) | `scripts/targets.sh cram_replica` |
-| static IR drop | partitions 1.0%, top 2.0% | replica 0.55%, allocator 0.73%, top 1.86% (sign-off ir on the rebuild at b3b9f6d; first pass 20.1%) | sign-off ir; `runs/cram_top_route.rst` |
+| static IR drop | partitions 1.0%, top 2.0% | replica 0.55%, allocator 0.73%, top 1.86% (sign-off ir on the rebuild at b3b9f6d; first pass 20.1%) | sign-off ir; `runs/cram_top_route.rst`, map `runs/img/cram_top_ir.png` |
 | spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top at 14afce2 (clock-tree stage): 93 clusters, 5.36%, reach 13.86 um, every spare flop's leaf driver within 27.6 um (check passes with the leaf rule of 237084a; not yet run on the final database) | placement logs, `scripts/check_spares.tcl` |
 | clock insertion and skew, flat | at most 595 ps, 100 ps | first pass: 554.7 ps, skew 183.9 ps slow (fails); this pass's top tree put its 89 clock groups within 25.8 ps of 530 ps at CTS | `make flat`; `runs/clock_budget.rst` |
 | scan | every flip-flop on a chain of at most 200, shift through every chain | first pass: 74 chains, 11,436 flip-flops, all shift | `runs/scan_shift.rst` |
