@@ -531,9 +531,18 @@ channel (gcell reader of ``5_1_grt.odb``). The return region's rest lies
 on M6 in a few gcell rows of the allocator's densest east pins (y = 259.4
 um: 79, y = 279.3 um: 49, y = 257.1 to 257.6 um: 47), where every M6
 track of a gcell holds a pin and the east buses leave straight along
-their rows. Detailed routing had started when this record was written,
-so zero overflow was not reached before it, as the plan's rule asks; the
-pins' spacing on the allocator's east edge is the next cause to remove.
+their rows. Zero overflow was not reached before detailed routing, as
+the plan's rule asks; the pins' spacing on the allocator's east edge is
+the next cause to remove. Detailed routing, ten iterations (about 46
+minutes)::
+
+  4040, 558, 311, 178, 160, 157, 149, 139, 134, 127, 116 violations
+
+Of the 116 (shorts 112: M6 47, M4 39, M5 25, M2 1; 3 end-of-line keep-outs
+on M4, one M5 spacing), 72 lie at ``u_replica3``'s spine edge, 17 each at
+``u_replica2``'s and ``u_replica1``'s, 2 at ``u_replica0``'s and 8 at
+``u_alloc``: the lane-pin class of the 14afce2 build, which the register's
+placement does not change.
 
 Drop map of the rebuild at b3b9f6d
 ----------------------------------

@@ -46,4 +46,5 @@ cram_top_route     top       CTS       14afce2    -72.7     -72.7        +5.7   
 cram_top_route     top       route     14afce2    --        --           --           473          128 rt  r3 edge 7 overflow; lane-pin shorts
 cram_top_groute    top       groute    d2ef258    --        --           --           308          --      run 18, register clear of pin band
 cram_top_route     top       groute    d2ef258    -70.5     -70.5        +7.5         257          --      register clear of pin band; CTS WNS
+cram_top_route     top       route     d2ef258    --        --           --           257          116 rt  lane-pin shorts at the replicas
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================
