@@ -542,7 +542,10 @@ Of the 116 (shorts 112: M6 47, M4 39, M5 25, M2 1; 3 end-of-line keep-outs
 on M4, one M5 spacing), 72 lie at ``u_replica3``'s spine edge, 17 each at
 ``u_replica2``'s and ``u_replica1``'s, 2 at ``u_replica0``'s and 8 at
 ``u_alloc``: the lane-pin class of the 14afce2 build, which the register's
-placement does not change.
+placement does not change. Its final stage (264 s) connected every supply
+shape, with the flow's drop of the top's own cells at 0.80% (VDD) and
+0.75% (VSS), and wrote its GDS; make then went on to the ECO round, which
+was running when this record was written.
 
 Drop map of the rebuild at b3b9f6d
 ----------------------------------

@@ -29,9 +29,9 @@ figures marked "first pass" come from commits 0cfdbf3, 10e8d56 and c502578;
 this pass's top was built on the partitions' routed views; the latest
 top through its final stage is the build with the flow inputs of commit
 14afce2, which has no ECO round. A rebuild with the placement hook of
-d2ef258 (return register clear of the allocator's east pin band) was in
-its final stage at this commit (global route: 257 overflow; detailed
-route: 116 violations). No ECO round and no whole sign-off of this
+d2ef258 (return register clear of the allocator's east pin band) has
+been through its final stage (global route: 257 overflow; detailed route:
+116 violations) and was in its ECO round at this commit. No ECO round and no whole sign-off of this
 pass's top has run. Function
 figures come from the partitions' whole sign-off runs, which run the bench
 at the top with each partition in place. Every figure that rests on the
