@@ -544,8 +544,27 @@ on M4, one M5 spacing), 72 lie at ``u_replica3``'s spine edge, 17 each at
 ``u_alloc``: the lane-pin class of the 14afce2 build, which the register's
 placement does not change. Its final stage (264 s) connected every supply
 shape, with the flow's drop of the top's own cells at 0.80% (VDD) and
-0.75% (VSS), and wrote its GDS; make then went on to the ECO round, which
-was running when this record was written.
+0.75% (VSS), and wrote its GDS; make then went on to the ECO round
+(script of f884c24, twelve threads)::
+
+  worst slack min -13.9 / max -51.5 (extracted, before the round; read at the start of the session)
+  [INFO FLW-0946] ECO: 12 partition outputs buffered beside their pins.
+  [INFO RSZ-0034] Found 159 slew violations.
+  [INFO RSZ-0038] Inserted 227 buffers in 159 nets.
+  [INFO RSZ-0094] Found 7 endpoints with setup violations.
+      final | ... WNS 9.339 ... ret_data[728]
+  [INFO RSZ-0046] Found 131 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 19 hold buffers.
+      final | ... WNS 10.050 ... return_data[515]$_DFF_P_/SI
+  [INFO FLW-0984] ECO: 10732 unchanged cells held in place in legalization.
+  [INFO FLW-0980] ECO: 759 nets with new, changed or moved pins routed again.
+  [INFO DRT-0199]   Number of violations = 5548.
+
+So in the round's own timing (extracted parasitics for untouched nets,
+the global route's estimate for the rest) setup ends at +9.3 ps and hold
+at +10.1 ps, with the 159 slew misses of the long return-data wires
+repaired. Its detailed route (first iteration above) was running when
+this record was written; sign-off has not read this database.
 
 Drop map of the rebuild at b3b9f6d
 ----------------------------------
