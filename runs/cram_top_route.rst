@@ -563,8 +563,13 @@ shape, with the flow's drop of the top's own cells at 0.80% (VDD) and
 So in the round's own timing (extracted parasitics for untouched nets,
 the global route's estimate for the rest) setup ends at +9.3 ps and hold
 at +10.1 ps, with the 159 slew misses of the long return-data wires
-repaired. Its detailed route (first iteration above) was running when
-this record was written; sign-off has not read this database.
+repaired. Its detailed route, ten iterations (about 30 minutes)::
+
+  5548, 274, 217, 117, 113, 113, 113, 113, 112, 109, 107 violations
+
+leaves 107, the lane-pin class again (116 before the round). The stage's
+final report and GDS were running when this record was written; sign-off
+has not read this database.
 
 Drop map of the rebuild at b3b9f6d
 ----------------------------------

@@ -31,8 +31,10 @@ top through its final stage is the build with the flow inputs of commit
 14afce2, which has no ECO round. A rebuild with the placement hook of
 d2ef258 (return register clear of the allocator's east pin band) has
 been through its final stage (global route: 257 overflow; detailed route:
-116 violations) and was in its ECO round at this commit. No ECO round and no whole sign-off of this
-pass's top has run. Function
+116 violations) and its ECO round's detailed route (107 violations; the
+round's repairs end at setup +9.3 ps and hold +10.1 ps in its own timing);
+the round's final report was running at this commit. No sign-off has read a top of this pass
+after an ECO round. Function
 figures come from the partitions' whole sign-off runs, which run the bench
 at the top with each partition in place. Every figure that rests on the
 SRAM's typical-only view is an estimate. The top is not signed off.
@@ -49,7 +51,7 @@ SRAM's typical-only view is an estimate. The top is not signed off.
 | cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +2.3 ps, hold +7.8 ps, frozen against A0; GDS XOR: no front-end difference | `runs/b0_layout.rst`, run 4 |
 | cram_top routed, both modes, SS and FF | no negative slack | rebuild at b3b9f6d, before its ECO round (sign-off slack, clocks, electrical, ir, grid, levels only): setup +6.5 ps, hold -55.6 ps at FF on spare scan inputs only, port skew 40.5 ps, slew met, one spare clock pin at 99.5 ps at TT; route stage of 79bd969: crossings and constrained pass | `runs/cram_top_route.rst` |
 | cram_top global route | no overflow | rebuild at d2ef258 (register clear of `u_alloc`'s east pin band): 257 after 30 iterations, 220 of it in the return region at that band's densest pins; route stage at 14afce2: 473 (7 at `u_replica3`'s spine edge); 79bd969: 673 | `runs/cram_top_groute.rst`, runs 16-18; `runs/cram_top_route.rst` |
-| routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top: 116 router violations in the rebuild at d2ef258 and 128 at 14afce2 (lane-pin access at the replicas' edges; 206 at 79bd969); DRC and LVS not run on this pass's top | route records |
+| routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top: 107 router violations after the ECO round of the rebuild at d2ef258 (116 after its route stage, 128 at 14afce2) (lane-pin access at the replicas' edges; 206 at 79bd969); DRC and LVS not run on this pass's top | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
 | SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2%, top 0.05% placed (first pass) | `scripts/targets.sh`, placement log |
 | SRAM power at full read rate | at most 3.5 mW each | 3.25 and 3.35 mW (estimate) | `scripts/targets.sh cram_replica` |
