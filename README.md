@@ -90,9 +90,10 @@ Open, with figures and causes in `signoff/pending` and the run records:
   route ended at 257, 220 of it at the densest of those pins), and 128 router
   violations at the replicas' lane pins, where M4 and M5 beside the pins
   are full and the abstracts obstruct M4 and M6 to the edge (cause found,
-  no fix yet). The ECO round (its three starts on the 14afce2 build
-  stopped, the fourth rebuilt the top from floorplan), the top's DRC, LVS
-  and whole sign-off, and the spare check on a final database are open;
+  no fix yet; 107 remain after the ECO round of the rebuild at d2ef258,
+  whose repairs end at setup +9.3 ps and hold +10.1 ps in the round's own
+  timing). The top's DRC, LVS and whole sign-off after that round, and the
+  spare check on a final database, are open;
   the earlier rebuild at b3b9f6d met setup, slew and the 2.0% drop share
   (1.86%) before any ECO round;
 - flat clock skew with the clock budget (`make flat`) on this pass's top;
