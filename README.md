@@ -26,15 +26,15 @@ end in SIGNOFF PASS for `cram_replica` and `cram_alloc`; the ECO stage
 with the script of f884c24 reproduces both rounds' netlists, DEF and SPEF
 exactly. The top's layout
 figures marked "first pass" come from commits 0cfdbf3, 10e8d56 and c502578;
-this pass's top was built on the partitions' routed views; the latest
-top through its final stage is the build with the flow inputs of commit
-14afce2, which has no ECO round. A rebuild with the placement hook of
-d2ef258 (return register clear of the allocator's east pin band) has
-been through its final stage (global route: 257 overflow; detailed route:
-116 violations) and its ECO round's detailed route (107 violations; the
-round's repairs end at setup +9.3 ps and hold +10.1 ps in its own timing);
-the round's final report was running at this commit. No sign-off has read a top of this pass
-after an ECO round. Function
+this pass's top was built on the partitions' routed views, last inside
+make with the flow of commit d2ef258 (placement hook: return register
+clear of the allocator's east pin band) through its final stage (global
+route 257 overflow, detailed route 116 violations) and with the ECO
+script of f884c24 through its ECO round's detailed route (107 violations;
+repairs end at setup +9.3 ps and hold +10.1 ps in the round's own timing);
+that round's final report was running at this commit. The build at
+14afce2 before it had no ECO round. No sign-off has read a top of this
+pass after an ECO round. Function
 figures come from the partitions' whole sign-off runs, which run the bench
 at the top with each partition in place. Every figure that rests on the
 SRAM's typical-only view is an estimate. The top is not signed off.
