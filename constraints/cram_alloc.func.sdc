@@ -52,6 +52,14 @@ set_output_delay {*}$outside -min 0 [get_ports {beat_* stat_*}]
 # reset, update hold, scan and spare inputs, from the top's south strip
 set_input_delay {*}$outside -max 600 [get_ports {rst_n ctl_update_hold scan_en scan_in* spare_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n ctl_update_hold scan_en scan_in* spare_in*}]
+# rst_n keeps 50 ps more: the top times it from a register of another
+# partition, and the derates of the top's 330 ps of clock insertion before
+# the allocator's pin (0.95 early, 1.05 late) fall outside this block's own
+# run. Flat timing of the top rebuilt at d2ef258 read -21.0 ps from rst_n
+# to grant_select[157], with 175 ps of top wiring (within the 200 ps kept
+# for it) and the capture clock 77 ps before the launch reference, against
+# 28 ps in this block alone.
+set_input_delay {*}$outside -max 650 [get_ports rst_n]
 
 # scan and spare outputs
 # A scan output leaves straight from a flip-flop and runs about 250 um to

@@ -381,7 +381,12 @@ level's tree builder, so every spare keeps the leaf that A0 gives it. In
 the top the builder's sink clusters are at most 30 um across, since the
 spares in its empty strips otherwise shared leaves whose drivers stood up
 to 65 um away. A group whose registers share their driver with further
-stages of the tree gets a buffer of its own before its delay.
+stages of the tree gets a buffer of its own before its delay. The delay
+buffers stand beside the pin that they delay, a partition's clock pin or a
+leaf driver's input, so that the long wire up to them keeps the tree's
+strong driver: placed beside the upstream driver instead, the last BUFx2
+drove the wire to a leaf's BUFx24, and after routing the return register's
+leaves came 59 ps after the target (flat skew 103.7 ps at d2ef258).
 
 The limits are 595 ps of insertion delay and 100 ps of skew over all
 partitions, both measured flat from the ``clk`` port. The longest wire from
@@ -521,11 +526,23 @@ tracks between the supply stacks hold (Routing capacity). Packed into
 
 * The return part of the top's north edge carries 7.9 pins per um against
   20.8 M5 tracks per um (38%).
-* The replica's lane edge carries 11.0 pins per um on M4 alone against 20.8
-  tracks per um (53%), with pins at least one track apart. M4 and M6 pins
-  can't both stay on the top's tracks in a mirrored copy, since no offset is
-  congruent to 0.024 um modulo 0.048 um (M4) and to 0.032 um modulo 0.064 um
-  (M6) at once.
+* The replica's lane edge carries its 1,024 pins on M4 alone, two on every
+  three tracks over 73.7 um centred on the edge (13.9 pins per um against
+  20.8 tracks, 67%). The facing replica's bits arrive on the same tracks,
+  so each track in the band carries two lane nets across the spine, one
+  from each side to its merge cell, and the third track is left to the via
+  stacks of the merge cells' vertical nets and to the top's own wires. With
+  the pins first placed on every track over 49 um (the pin placer's
+  densest group), the lanes took the spine's M4 whole along the band, and
+  the top's router reached lane pins from over the partition
+  (``runs/cram_top_route.rst``). M4 and M6 pins can't both stay on the
+  top's tracks in a mirrored copy, since no offset is congruent to 0.024 um
+  modulo 0.048 um (M4) and to 0.032 um modulo 0.064 um (M6) at once.
+* The allocator's 410 east pins stand at least three tracks apart on M4 and
+  M6, at most a third of either layer's tracks in any stretch of the edge.
+  Placed one track apart, they filled every M6 track of a few gcell rows,
+  along which the east buses leave into the return region, and the top's
+  global route overflowed there.
 * The allocator's west-pair pins take 7.3 of the 20.8 M5 tracks per um (35%),
   and the replica's control pins 8.9 (43%).
 
@@ -731,8 +748,11 @@ partition        ports                        derivation                        
 ================ ============================ ================================================ ============
 ``cram_alloc``   ``req_*`` inputs             450 at the top port + 50 port buffer and strip   500
 ``cram_alloc``   ``upd_*`` inputs             400 at the top port + 50 port buffer and strip   450
-``cram_alloc``   ``rst_n``, ``ctl_*``,        400 at the top port + up to 200 of buffered      600
-                 ``scan_*``, ``spare_in``     wire from the south strip
+``cram_alloc``   ``rst_n``                    400 at the top port + up to 200 of buffered      650
+                                              wire from the south strip + 50 for the top's
+                                              clock derates
+``cram_alloc``   ``ctl_*``, ``scan_*``,       400 at the top port + up to 200 of buffered      600
+                 ``spare_in``                 wire from the south strip
 ``cram_alloc``   every output but scan        1,000 - 370 kept - 30 uncertainty                600 out
 ``cram_alloc``   ``scan_out``                 550 at the top port + about 200 for 250 um to    750 out
                                               the south strip
@@ -764,6 +784,17 @@ beside it. From the south-west corner, as first planned, the route to the
 allocator was about 314 um (about 251 ps) and missed its budget, and from
 the north edge the replicas' pins were about 200 um away, where a placement
 read 323 ps of buffered wire to the east replicas.
+
+The budgets count from the mean clock arrival in each partition's own run,
+where the clock insertion is about 200 ps. At the top, ``rst_n`` is timed
+from a register of another partition, and the derates (0.95 early, 1.05
+late) then also act on the top's 330 ps of clock insertion in front of the
+partition pins, which no partition run sees. Flat timing of the top rebuilt
+at d2ef258 read -21.0 ps from ``rst_n`` into the allocator: 175 ps of top
+wiring, within the 200 ps kept for it, but the capture clock 77 ps before
+the launch reference, against 28 ps in the allocator alone. The allocator's
+``rst_n`` budget is therefore 650 ps, 50 ps for those derates. No reset path
+into a replica failed in that run.
 
 Cell counts at first synthesis
 ------------------------------

@@ -385,6 +385,16 @@ foreach clock {clk ring_clk} {
       lappend insertion $late_max
     }
   }
+  # the flip-flops at either end of the late arrivals, for the record
+  set late_pins [lsort -real -index 1 [lmap {name values} [dict get $arrivals $clock] {
+    if {[dict get $values kind] ne "flop"} continue
+    list $name [dict get $values max]
+  }]]
+  foreach {label pins} [list earliest [lrange $late_pins 0 4] latest [lreverse [lrange $late_pins end-4 end]]] {
+    foreach pair $pins {
+      puts $report [format "%s late arrival %-8s %8.1f  %s" $clock $label [lindex $pair 1] [lindex $pair 0]]
+    }
+  }
   lassign [dict get $spread {all flop}] early_min early_max late_min late_max
   note [format "%-60s %12s" "$corner $mode $clock earliest arrival" [format "%.1f ps" [tcl::mathfunc::min {*}$first]]]
   figure "$clock insertion delay" [tcl::mathfunc::max {*}$insertion] <= 595 ps

@@ -235,14 +235,17 @@ foreach clock [all_clocks] {
   }
 }
 
-# slew and capacitance, then setup, then hold
-repair_design -slew_margin 10 -cap_margin 10
+# slew and capacitance, then setup, then hold, with the level's margins
+# (ECO_SLEW_MARGIN in percent, ECO_HOLD_MARGIN in ps; 10 and 10 unless set)
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
-repair_timing -hold -hold_margin 10 -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -verbose
 
 # hold buffers on weak drivers broke the slew limit in the replica's first
 # round, so slew and capacitance are repaired once more
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 foreach net $clock_port_nets {
   $net setDoNotTouch 0
 }

@@ -41,7 +41,13 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# Pins stand at least three tracks apart. With one, the placer packed the
+# east pins on every M6 track over a few um, where the top's east buses
+# leave along those rows: 220 of the top's 257 global-route overflow lay in
+# those gcell rows (runs/cram_top_route.rst, rebuild at d2ef258). Three
+# tracks keep every 2 um of the east edge to 11 pins of 31 M6 tracks and
+# 14 of 42 on M4 in a placement trial.
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/cram_alloc/pins.tcl
 export PLACE_DENSITY = 0.60
 # the placer's routability mode never reached its target here and took most

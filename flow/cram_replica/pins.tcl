@@ -24,8 +24,40 @@ proc port_bits {pattern} {
 
 # lane bus, bit 0 at the south end, on M4 alone: mirrored copies cannot
 # keep both M4 and M6 pins on the top's tracks, since the two pitches admit
-# no common mirror offset
-set_io_pin_constraint -group -order -region right:* -pin_names [port_bits lane_data*]
+# no common mirror offset. Two pins stand on every three M4 tracks, centred
+# on the edge (73.7 um). The facing replica's bits arrive on the same
+# tracks, so with a pin on every track (49 um) the spine's M4 was taken
+# whole by the lanes along the band, the via stacks of the merge cells'
+# vertical nets found no M4 between them, and the top's router reached 72
+# lane pins from over the partition (runs/cram_top_route.rst). The third
+# track stays free in the spine.
+proc place_lanes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set grid [$block findTrackGrid $m4]
+  lassign [$grid getGridPatternY 0] origin count step
+  set lanes [port_bits lane_data*]
+  set span [expr {[llength $lanes] + [llength $lanes] / 2}]
+  set middle [expr {round((([$die yMin] + [$die yMax]) / 2.0 - $origin) / $step)}]
+  set first [expr {$middle - $span / 2}]
+  if {$first < 0 || $first + $span > $count} {
+    utl::error FLW 947 "Lane pins: $span tracks from track $first do not fit the $count M4 tracks of the edge."
+  }
+  set length 0.8
+  set x [expr {[$die xMax] / double($dbu) - $length / 2}]
+  set width [expr {[$m4 getWidth] / double($dbu)}]
+  set bit 0
+  foreach pin $lanes {
+    set track [expr {$first + $bit + $bit / 2}]
+    set y [expr {($origin + $track * $step) / double($dbu)}]
+    place_pin -pin_name $pin -layer M4 -location [list $x $y] -pin_size [list $length $width]
+    incr bit
+  }
+  utl::info FLW 948 "Lane pins: [llength $lanes] on M4, two on every three tracks from y = [format %.3f [expr {($origin + $first * $step) / double($dbu)}]] um."
+}
+place_lanes
 
 # grant and update, one slot a pin, spread over the window in the order that
 # the allocator's south edge repeats

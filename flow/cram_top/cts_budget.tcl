@@ -142,11 +142,17 @@ proc measure_groups {groups} {
 # Hooks are sourced inside a procedure, so what the procedures share is global.
 proc add_delay {lift buffers} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  # beside a partition's pin, so that the long wire keeps its strong driver
+  # beside the pin that gets the delay (a partition's clock pin or a leaf
+  # driver's input), so that the long wire keeps its strong driver. Placed
+  # beside the leaf's own driver instead, the last BUFx2 drove the wire to
+  # the leaf's BUFx24: after routing it took 45 ps at 75 to 86 ps of slew,
+  # the leaf driver 61 ps, and the return register's leaves came 59 ps after
+  # the 530 ps target at the slow corner (flat timing of the rebuild at
+  # d2ef258, clk skew 103.7 ps).
   if {[[[$lift getInst] getMaster] isBlock]} {
     lassign [$lift getAvgXY] found x y
   } else {
-    lassign [[[driver_of $lift] getInst] getLocation] x y
+    lassign [[$lift getInst] getLocation] x y
   }
   set load [get_pins [[$lift getInst] getName]/[[$lift getMTerm] getName]]
   for {set index 0} {$index < $buffers} {incr index} {

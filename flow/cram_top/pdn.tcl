@@ -16,7 +16,11 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 2
+# The stack's V6 arrays stood at pdngen's default pitch, 0.066 um (0.034 um
+# between 0.032 um cuts), against the rule's 0.045 um: sign-off DRC of the
+# rebuild at d2ef258 counted 1,496 of them (V6.S.1-2-3). At 0.08 um two
+# cuts still fit the 0.12 um stripe.
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
