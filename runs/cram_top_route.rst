@@ -568,8 +568,104 @@ repaired. Its detailed route, ten iterations (about 30 minutes)::
   5548, 274, 217, 117, 113, 113, 113, 113, 112, 109, 107 violations
 
 leaves 107, the lane-pin class again (116 before the round). The stage's
-final report and GDS were running when this record was written; sign-off
-has not read this database.
+final report and GDS followed (about 53 minutes for the whole round).
+
+Sign-off of the ECO round at d2ef258
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole run (``signoff run signoff/cram_top.toml -j 8 --record --out
+build/signoff/cram_top``, signoff 1.6d, about 53 minutes, DRC most of it)
+on that database, with the partitions signed off at f884c24 and the pending
+rows of 8f3ecf4::
+
+  FAIL  electrical   fail slew/func/SS: 1 pins over; worst return_data[117]$_DFF_P_/D 0.3241 ns (at most 0.32)
+  FAIL  slack        fail pending/hold/*/*: nothing fails under the pending row cram_top:slack:hold/*/*: remove the row
+  FAIL  clocks       fail port_skew/func/SS/clk: 0.059146 ns (at most 0.05), spare_67_flop/CLK at 0.453, mean 0.5121;
+                          1 of 1186 port registers over
+                     fail pending/slew/*/*: nothing fails under the pending row cram_top:clocks:slew/*/*: remove the row
+  OPEN  routing      fail shorts: 18 shorts: lane_data2[655] to lane_data2[850] on V4 at 100.956 143.964 um, ...
+                     (rules: Short M4 37, M5 21, M6 44, M2 1; Lef58EolKeepOut M4 3; Metal_Spacing M5 1)
+  PASS  ir           2 of 2 items passed
+  OPEN  lvs          fail shorts: 17 shorts: _0680_ to lane_data3[6], net151 to net73, net559 to net568, ...
+  OPEN  drc          fail rule/M6.AUX.3: 1 of 'M6 may not bend' at (147.13, 43.79) in cram_top
+                     fail rule/V6.S.1-2-3: 1496 of 'Min. spacing between V6 : 45nm' at (125.77, 8.51) in cram_top, ...
+  figures: ... setup_slack_ns=0.00224 hold_slack_ns=0.007022 ...
+  SIGNOFF FAIL cram_top (not signed off): 23 passed; failed: slack, clocks, electrical; open: routing, drc, lvs
+
+Setup (+2.2 ps) and hold (+7.0 ps) are met in both modes at every corner,
+and so are the crossings, the constraints, equivalence, the gate-level
+simulation, the grid and IR: ``scripts/ir_map.py build/signoff/cram_top/ir
+0.7 2.0 runs/img/cram_top_ir.png`` reads VDD 6.72 mV (0.96%) at (123.0,
+232.5) and VSS 13.05 mV (1.86%) at (61.1, 247.5) against the top's 2.0%.
+What fails has four causes:
+
+* Routing, LVS and one DRC rule: the lane-pin class. Every router short
+  and all 17 LVS shorts are the router violations at the replicas' lane
+  edges (two at ``u_alloc``). The global route's guides show the cause
+  (``5_1_grt.odb``, gcell reader): the lane pins stood on every M4 track
+  over 49 um of the replica's edge (pin placer, one-track minimum
+  distance), and the facing replica's bits arrive on the same tracks, so
+  each track in the band carried two lane nets across the whole spine, one
+  from each side to its merge cell. The spine's M4 beside the pins read
+  11.9 of 11.9 tracks a gcell; the merge cells' vertical nets
+  (``lower_lanes`` in, ``merged_lanes`` out) found no M4 for their via
+  stacks, and ``lane_data3[1016]``'s guide ran from its merge cell down the
+  spine to the central channel, over ``u_replica3`` on M7 and down onto its
+  pin from above. The replica's lane pins now stand on two of every three
+  M4 tracks over 73.7 um (``flow/cram_replica/pins.tcl``).
+* DRC V6.S.1-2-3, 1,496: the top grid's M5-to-M8 via stacks, whose V6
+  arrays pdngen spaced at 0.066 um (0.034 um between 0.032 um cuts) against
+  0.045 um. ``flow/cram_top/pdn.tcl`` now gives that connection a 0.08 um
+  cut pitch; a trial floorplan shows the new via (below).
+* Port skew, 59.1 ps at ``spare_67_flop``: the clock budget's delay chain of
+  that leaf stood beside the upstream tree buffer, so its last BUFx2 drove
+  the routed wire (11.4 fF) to the leaf's BUFx24 at 77 ps of slew, and the
+  chain lost its balance once routed (flat timing below).
+* Slew, 324.1 ps at ``return_data[117]/D``: repaired in the round with a
+  10% margin on the global route's estimate of the new wires.
+
+The spare check (``scripts/targets.sh cram_top``) on the same final
+database passes: ties, reach 13.81 um (limit 15) and every spare
+flip-flop's leaf driver and sinks within 50 um.
+
+Flat timing of the same database (``make flat``; the partitions' netlists
+and SPEF signed off at f884c24)::
+
+  slow func setup slack across partitions                          -21.0 ps  limit >= 0  FAIL
+    setup    -21.0 ps  rst_n (port) to u_alloc/grant_select[157]$_SDFF_PN0_/D (u_alloc)
+  slow func clk insertion delay                                    588.7 ps  limit <= 595  pass
+  slow func clk skew over all levels                               103.7 ps  limit <= 100  FAIL
+  fast func hold slack across partitions                            -0.6 ps  limit >= 0  FAIL
+    hold      -0.6 ps  u_alloc/beat_five[31]$_SDFF_PN0_/QN (u_alloc) to return_mask[31]$_SDFF_PN0_/D (top)
+  fast func clk skew over all levels                                59.1 ps  limit <= 100  pass
+
+and the same in shift. The report now lists the flip-flops at either end of
+the late arrivals (``scripts/flat_timing.tcl``): the earliest are spare
+flip-flops at 485.0 ps, the latest the return register at 588.7 ps. On the
+latest path the budget's sixth BUFx2 drives 12.8 fF at 86 ps of slew (48 ps)
+and the leaf's BUFx24 then takes 62 ps, against about 30 ps on a sharp
+input; the budget had put that leaf within 11.6 ps of 530 ps on the
+placement estimate. The delay buffers now stand beside the pin that they
+delay (``flow/cram_top/cts_budget.tcl``), so the long wire keeps the tree's
+BUFx24. The rst_n path has 175 ps of top wiring, within the 200 ps that
+the plan keeps for it, but its capture clock in the allocator arrives 77 ps
+before the launch reference in a replica, where the allocator alone sees
+28 ps: the derates act on the top's 330 ps of clock insertion, which the
+allocator's run does not have. The allocator's ``rst_n`` budget is now 650
+ps (``constraints/cram_alloc.func.sdc``, ``doc/plan.rst``). The round's own
+timing, with the allocator's fast view, had ended hold at +10.1 ps over
+all endpoints, and flat timing reads -0.6 ps on this one; the top's ECO
+round now repairs hold with a 20 ps margin and slew with 20%
+(``flow/cram_top/config.mk``).
+
+.. image:: img/cram_top_final.png
+   :width: 400
+
+The final database of that round (``make -f flow/flow.mk LEVEL=cram_top
+picture PICTURE_STAGE=final``): the return register spread in its fence
+west of the return region's ports, the merge cells in the spine, and the
+column of return-data buffers along the spine's east edge beside
+``u_replica3``.
 
 Drop map of the rebuild at b3b9f6d
 ----------------------------------

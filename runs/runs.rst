@@ -47,4 +47,6 @@ cram_top_route     top       route     14afce2    --        --           --     
 cram_top_groute    top       groute    d2ef258    --        --           --           308          --      run 18, register clear of pin band
 cram_top_route     top       groute    d2ef258    -70.5     -70.5        +7.5         257          --      register clear of pin band; CTS WNS
 cram_top_route     top       route     d2ef258    --        --           --           257          116 rt  lane-pin shorts at the replicas
+cram_top_route     top       sign-off  d2ef258    +2.2      0            +7.0         257          107 rt  ECO f884c24; DRC V6 1,496, LVS 17
+cram_top_route     top       flat      d2ef258    -21.0     -21.0        -0.6         --           --      skew 103.7 ps SS, insertion 588.7
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================

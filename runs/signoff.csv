@@ -43,16 +43,16 @@ cram_replica,timed_endpoints,8950
 cram_replica,wire_length_um,119959
 cram_top,bench_latency_cycles,6
 cram_top,bench_return_bytes_per_cycle,128
-cram_top,cell_area_um2,1408.38
-cram_top,core_area_um2,72648.1
-cram_top,die_area_um2,72780.4
-cram_top,excepted_endpoints,444
-cram_top,exceptions,10
-cram_top,hold_slack_ns,-0.057273
-cram_top,max_delays_ns,11
+cram_top,cell_area_um2,1440.15
+cram_top,core_area_um2,72251.1
+cram_top,die_area_um2,73422
+cram_top,excepted_endpoints,437
+cram_top,exceptions,11
+cram_top,hold_slack_ns,0.007022
+cram_top,max_delays_ns,13
 cram_top,period_ns,1
-cram_top,power_mw,72.5519
-cram_top,setup_slack_ns,-0.043484
+cram_top,power_mw,74.7842
+cram_top,setup_slack_ns,0.00224
 cram_top,synth_cells,6022
-cram_top,timed_endpoints,11872
-cram_top,wire_length_um,640220
+cram_top,timed_endpoints,11824
+cram_top,wire_length_um,677781

@@ -9,13 +9,14 @@ three levels: the top `cram_top`, the allocator partition `cram_alloc` and
 the replica partition `cram_replica` (four instances). It is built for ASAP7
 at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![cram_top routed](runs/img/cram_top_route.png)
+![cram_top routed](runs/img/cram_top_final.png)
 
-The picture is the top's route stage at commit 14afce2 (cells only;
-`runs/cram_top_route.rst`, rebuild at 14afce2): the four replicas around
-the spine, the allocator at the north-west, the lane merge in the spine in
-columns at its bits' heights, the return register spread over its fence
-above the spine's top, and the ring node at the spine's foot.
+The picture is the top's final database after its ECO round, rebuilt with
+the flow of commit d2ef258 (`runs/cram_top_route.rst`, sign-off of the ECO
+round at d2ef258): the four replicas around the spine, the allocator at
+the north-west, the lane merge in the spine in columns at its bits'
+heights, the return register in its fence in the return region, and the
+ring node at the spine's foot.
 
 ## Targets and results
 
@@ -28,13 +29,14 @@ exactly. The top's layout
 figures marked "first pass" come from commits 0cfdbf3, 10e8d56 and c502578;
 this pass's top was built on the partitions' routed views, last inside
 make with the flow of commit d2ef258 (placement hook: return register
-clear of the allocator's east pin band) through its final stage (global
-route 257 overflow, detailed route 116 violations) and with the ECO
-script of f884c24 through its ECO round's detailed route (107 violations;
-repairs end at setup +9.3 ps and hold +10.1 ps in the round's own timing);
-that round's final report was running at this commit. The build at
-14afce2 before it had no ECO round. No sign-off has read a top of this
-pass after an ECO round. Function
+clear of the allocator's east pin band) and the ECO script of f884c24,
+through its ECO round, and read by a whole sign-off run and `make flat`
+(figures "d2ef258" below). The flow at this commit changes the partitions'
+pins (lane pins on two of every three M4 tracks, the allocator's pins
+three tracks apart), the allocator's reset budget, the top's grid vias,
+clock budget placement and ECO margins after that run; the partitions'
+SIGNOFF PASS below is for their builds with the flow of f884c24, and the
+partitions and the top are being rebuilt with this flow. Function
 figures come from the partitions' whole sign-off runs, which run the bench
 at the top with each partition in place. Every figure that rests on the
 SRAM's typical-only view is an estimate. The top is not signed off.
@@ -49,15 +51,16 @@ SRAM's typical-only view is an estimate. The top is not signed off.
 | cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +33.1 ps, hold +9.3 ps, port-register skew 19.3 ps, clock skew 33.9 ps, IR 0.55%, DRC and LVS clean | `runs/cram_replica_route.rst`, ECO round at cf11710 |
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +2.4 ps, hold +8.4 ps, port-register skew 19.3 ps, IR 0.73%, DRC and LVS clean | `runs/cram_alloc_route.rst`, ECO round at cf11710 |
 | cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +2.3 ps, hold +7.8 ps, frozen against A0; GDS XOR: no front-end difference | `runs/b0_layout.rst`, run 4 |
-| cram_top routed, both modes, SS and FF | no negative slack | rebuild at b3b9f6d, before its ECO round (sign-off slack, clocks, electrical, ir, grid, levels only): setup +6.5 ps, hold -55.6 ps at FF on spare scan inputs only, port skew 40.5 ps, slew met, one spare clock pin at 99.5 ps at TT; route stage of 79bd969: crossings and constrained pass | `runs/cram_top_route.rst` |
+| cram_top, whole sign-off | SIGNOFF PASS | d2ef258 after its ECO round: SIGNOFF FAIL, 23 checks pass (setup +2.2 ps, hold +7.0 ps, IR, crossings, constrained, equivalence, gate simulation); fail: routing, LVS (17 router shorts), DRC (V6 spacing 1,496 in the grid's via stacks, one M6 bend), port skew 59.1 ps at one spare flip-flop, slew 324.1 ps at one pin | `runs/cram_top_route.rst`, sign-off of the ECO round at d2ef258 |
 | cram_top global route | no overflow | rebuild at d2ef258 (register clear of `u_alloc`'s east pin band): 257 after 30 iterations, 220 of it in the return region at that band's densest pins; route stage at 14afce2: 473 (7 at `u_replica3`'s spine edge); 79bd969: 673 | `runs/cram_top_groute.rst`, runs 16-18; `runs/cram_top_route.rst` |
-| routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top: 107 router violations after the ECO round of the rebuild at d2ef258 (116 after its route stage, 128 at 14afce2) (lane-pin access at the replicas' edges; 206 at 79bd969); DRC and LVS not run on this pass's top | route records |
+| routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top at d2ef258 after its ECO round: 107 router violations at the replicas' lane pins (116 after its route stage, 128 at 14afce2, 206 at 79bd969), LVS 17 shorts, DRC V6.S.1-2-3 1,496 and M6.AUX.3 1 | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
 | SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2%, top 0.05% placed (first pass) | `scripts/targets.sh`, placement log |
 | SRAM power at full read rate | at most 3.5 mW each | 3.25 and 3.35 mW (estimate) | `scripts/targets.sh cram_replica` |
-| static IR drop | partitions 1.0%, top 2.0% | replica 0.55%, allocator 0.73%, top 1.86% (sign-off ir on the rebuild at b3b9f6d; first pass 20.1%) | sign-off ir; `runs/cram_top_route.rst`, map `runs/img/cram_top_ir.png` |
-| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top at 14afce2 (clock-tree stage): 93 clusters, 5.36%, reach 13.86 um, every spare flop's leaf driver within 27.6 um (check passes with the leaf rule of 237084a; not yet run on the final database) | placement logs, `scripts/check_spares.tcl` |
-| clock insertion and skew, flat | at most 595 ps, 100 ps | first pass: 554.7 ps, skew 183.9 ps slow (fails); this pass's top tree put its 89 clock groups within 25.8 ps of 530 ps at CTS | `make flat`; `runs/clock_budget.rst` |
+| static IR drop | partitions 1.0%, top 2.0% | replica 0.55%, allocator 0.73%, top 1.86% (VSS; VDD 0.96%; sign-off ir at d2ef258 after its ECO round; first pass 20.1%) | sign-off ir; `runs/cram_top_route.rst`, map `runs/img/cram_top_ir.png` |
+| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top at d2ef258 after its ECO round (final database): reach 13.81 um, no spare input off its tie, every spare flip-flop's leaf driver and sinks within 50 um (check passes); 93 clusters, 5.36% at the clock-tree stage of 14afce2 | placement logs, `scripts/check_spares.tcl` |
+| clock insertion and skew, flat | at most 595 ps, 100 ps | d2ef258 after its ECO round: 588.7 ps, skew 103.7 ps slow (fails; the return register's leaves behind the budget's last BUFx2), 59.1 ps fast; first pass 554.7 ps, 183.9 ps | `make flat`; `runs/cram_top_route.rst` |
+| flat setup and hold, both modes | no negative slack | d2ef258 after its ECO round: setup -21.0 ps at SS from `rst_n` into the allocator, hold -0.6 ps at FF from the allocator into the return mask | `make flat` |
 | scan | every flip-flop on a chain of at most 200, shift through every chain | first pass: 74 chains, 11,436 flip-flops, all shift | `runs/scan_shift.rst` |
 
 ## What is closed and what is open
@@ -81,22 +84,24 @@ constrained and crossings checks called for; B0 changes no file of `rtl/`.
 
 Open, with figures and causes in `signoff/pending` and the run records:
 
-- the top on this pass's routed views. The cause of the overflow and
-  router violations along `u_replica3`'s spine edge was the return
-  register packed against its fence's east side; aligned under the merge
-  columns (c74a998), the route stage at 14afce2 left 7 overflow there,
-  but 447 in the return region where the allocator's east pins fill every
-  M6 track (with the register kept out of that band, d2ef258, the global
-  route ended at 257, 220 of it at the densest of those pins), and 128 router
-  violations at the replicas' lane pins, where M4 and M5 beside the pins
-  are full and the abstracts obstruct M4 and M6 to the edge (cause found,
-  no fix yet; 107 remain after the ECO round of the rebuild at d2ef258,
-  whose repairs end at setup +9.3 ps and hold +10.1 ps in the round's own
-  timing). The top's DRC, LVS and whole sign-off after that round, and the
-  spare check on a final database, are open;
-  the earlier rebuild at b3b9f6d met setup, slew and the 2.0% drop share
-  (1.86%) before any ECO round;
-- flat clock skew with the clock budget (`make flat`) on this pass's top;
+- the top on this pass's routed views. A whole sign-off of the rebuild at
+  d2ef258 after its ECO round passes 23 checks, setup and hold among them,
+  and fails on four causes, each with a fix in the flow of this commit
+  that needs the top rebuilt: the router violations, LVS shorts and one
+  DRC bend at the replicas' lane pins (the pins stood on every M4 track,
+  so the facing lanes took the spine's M4 whole; now two of every three
+  tracks), 1,496 V6 spacing errors in the top grid's via stacks (cut
+  pitch now 0.08 um), a spare flip-flop's port skew (clock budget buffers
+  now beside the pin they delay) and one slew pin (ECO margin 20%). The
+  global route's overflow (257 at d2ef258, 220 of it at the allocator's
+  densest east pins, now three tracks apart) is open until the rebuild;
+- flat timing (`make flat`) at d2ef258: clock skew 103.7 ps at SS, setup
+  -21.0 ps from `rst_n` into the allocator and hold -0.6 ps at FF; the
+  clock budget's buffer placement, the allocator's 650 ps reset budget
+  and the top's 20 ps ECO hold margin address them, not yet rebuilt;
+- both partitions again: they are rebuilt with the new pin spacing (and
+  the allocator with its reset budget), and their SIGNOFF PASS at f884c24
+  does not carry over to those builds until their sign-off runs again;
 - B0: the top in B0 (the allocator in B0 ends in SIGNOFF PASS), the
   hand-off set and release 1.0;
 - the architecture changes of this pass (interleaved slots, pin bands,
