@@ -65,11 +65,12 @@ FINAL_INPUTS = $(RESULTS)/route.sha256 $(FUNC_SDC)
 ECO_INPUTS = $(RESULTS)/final.sha256 $(FUNC_SDC) $(COMMON)/eco.tcl
 
 # a stage reads every section of the configuration except those of the
-# other stages. A section starts with a comment after a blank line, and
-# comments and blank lines are not hashed.
-STAGE_SECTIONS := |synthesis|floorplan|placement|clock tree|routing|
+# other stages; the ECO stage reads the routing section as well as its own.
+# A section starts with a comment after a blank line, and comments and blank
+# lines are not hashed.
+STAGE_SECTIONS := |synthesis|floorplan|placement|clock tree|routing|eco|
 config_sections = awk 'previous == "" && /^\# /{name = "|" substr($$0, 3) "|"; \
-  skip = index("$(STAGE_SECTIONS)", name) && name != "|$(1)|"} \
+  skip = index("$(STAGE_SECTIONS)", name) && !index("|$(1)|", name)} \
   !skip && !/^\#/ && NF; {previous = $$0}' $(CONFIG)
 
 # stage STAGE, RESULT, INPUTS, SECTION, COMMAND: a stage runs again when the
@@ -132,7 +133,7 @@ eco: final
 	  for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(RESULTS)/6_pre_eco.$$ext || exit 1; done; \
 	  cp $(RESULTS)/final.sha256 $(RESULTS)/pre_eco.sha256; \
 	fi
-	@$(call stage,eco,$(RESULTS)/6_final.odb,$(ECO_INPUTS),routing,\
+	@$(call stage,eco,$(RESULTS)/6_final.odb,$(ECO_INPUTS),routing|eco,\
 	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' run RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=7_eco > /dev/null && \
 	  grep -h "FLW-0980\|RSZ-00\|^worst slack\|DRT-0199" $(LOGS)/7_eco.log | tail -6 && \
 	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' do-6_report do-gds)

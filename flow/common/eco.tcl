@@ -298,13 +298,70 @@ foreach net $clock_port_nets {
   }
 }
 
+# With ECO_CLOCK_NDR = off, the clock tree's non-default rules (double
+# spacing on the root nets) come off before the router runs. A router run
+# on the replica's final database with the lane pins on two of every three
+# tracks, with nothing changed, flagged 28 spacing violations between the
+# root nets' routed wires and the rails, where the route stage had ended
+# at none; with the rules off it flagged none. The wires keep the spacing
+# that they were routed with.
+if {[info exists ::env(ECO_CLOCK_NDR)] && $::env(ECO_CLOCK_NDR) eq "off"} {
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  utl::info FLW 977 "ECO: non-default rules taken off $ndr_nets clock nets."
+}
+
 source_env_var_if_exists PRE_DETAIL_ROUTE_TCL
 # the level's own cap on detailed routing iterations holds here too
 set route_args {}
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 {*}$route_args
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a cell that the round did not touch: in the replica's round at a4ed606
+# on update_data[13]$_DFF_P_/D, in the second iteration. Every net of that
+# pin's cell is then routed afresh from its guide, and the route runs again,
+# at most three times.
+proc eco_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$pins eq "" || $attempt >= 3} {
+      error $message
+    }
+    foreach {- pin} $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "ECO: no cell $name for the pin $pin without access point"
+      }
+      set nets 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr nets
+        }
+      }
+      utl::warn FLW 979 "ECO: $pin had no access point (attempt $attempt); $nets nets of its cell routed afresh."
+    }
+  }
+}
+eco_detailed_route $route_args
 
 # a clock port that its net's wire does not reach stops the stage here,
 # rather than at sign-off an hour later

@@ -68,3 +68,14 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # Clean runs converged within ten iterations; one that stalls on a few
 # violations stops at twenty rather than the router's 64.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# eco
+# The ECO round repairs hold to a 5 ps margin (10 ps at the other levels).
+# With 10, the round on the build with the lane pins on two of every three
+# tracks (worst hold +3.9 ps before it) put 103 hold buffers on 118
+# endpoints, about 40 of them in the crowded rows under the north edge;
+# with 5 it puts 5.
+export ECO_HOLD_MARGIN = 5
+# The clock tree's non-default rules come off in the round
+# (flow/common/eco.tcl).
+export ECO_CLOCK_NDR = off

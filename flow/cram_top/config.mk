@@ -108,6 +108,12 @@ export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route.tcl
 # ninth, at pins on u_alloc's east edge and in the unobstructed band along
 # the partitions' edges, while each iteration took three to four minutes.
 export DETAILED_ROUTE_END_ITERATION = 10
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+# partitions' layouts, merged into the GDS; the SRAM model has no layout
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/cram_replica/cram_replica.gds $(PROJECT_DIR)/build/cram_alloc/cram_alloc.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# eco
 # The ECO round repairs slew with 20% margin and hold with 20 ps. With 10
 # and 10, sign-off of the rebuild at d2ef258 read one return-data wire at
 # 324 ps of slew against 320, and flat timing a hold miss of 0.6 ps at FF
@@ -115,7 +121,3 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # fast view had put above the margin.
 export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 20
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
-# partitions' layouts, merged into the GDS; the SRAM model has no layout
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/cram_replica/cram_replica.gds $(PROJECT_DIR)/build/cram_alloc/cram_alloc.gds
-export GDS_ALLOW_EMPTY = fakeram.*
