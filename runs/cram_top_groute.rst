@@ -368,6 +368,45 @@ at the slow corner, the same ``scan_out[62]`` path as run 17. The route
 stage has not run with this hook: the top's figures of this pass come from
 the build at 14afce2.
 
+Runs 19 and 20: the partitions' new pin spacing
+-----------------------------------------------
+
+The sign-off of the rebuild at d2ef258 traced the router's lane-pin
+violations to the replica's lane pins on every M4 track
+(``runs/cram_top_route.rst``), and the flow of a4ed606 places them on two
+of every three tracks and the allocator's pins three tracks apart. Both
+trials place the top with the flow of that commit (and its 0.08 um grid
+via pitch) and route it globally with three iterations on three threads
+(``make -f flow/flow.mk LEVEL=cram_top WORK=... NUM_CORES=3 REPLICA_VIEWS=...
+ALLOC_VIEWS=... place top-groute GROUTE_ITERATIONS=3``); the views were
+named on the command line because they came from folders outside the
+build: run 19 reads the rebuilt replica's views of its route stage (before
+its ECO round) and the allocator signed off at f884c24, run 20 the same
+replica views and the rebuilt allocator's views after its ECO round.
+Overflow by area (gcell reader of ``top_groute.odb``)::
+
+  run                               r3 edge  return region  central ch.  spine  other  total
+  18  band clear (d2ef258)          34       246            25           6      0      308
+  19  new lane pins                 14       235            12           0      19     280
+  20  new lane and allocator pins   45       170            11           0      120    346
+
+The lane pins did what they were for: in run 19 the spine's M4 beside
+``u_replica3``'s pins reads 7.3 to 8.1 of 11.9 tracks a gcell (11.9 of 11.9
+at d2ef258), and the overflow at that edge fell from 34 to 14. The
+allocator's spread pins did not: with no dense band left, the return
+register spreads over its whole fence again, the return region's M6
+overflow falls from 235 to 170, but 124 more gather on M6 at y = 200 to
+210 um, x = 140 to 170 um, above ``u_replica3``'s north edge (by 10 um
+square: (160, 200) 67, (150, 200) 57, (140, 200) 23). Of the 150 nets with
+an M6 guide in that box, 56 are ``merged_lanes`` bits turning east out of
+the spine toward flip-flops of the return register, which now stand over
+the fence's whole height, 56 are east grant and write buses
+(``gnt_sel`` 30, ``gnt_word_east`` 16, ``wr_data_east`` 10), 11
+``ret_data`` and 26 top-internal nets. Whether thirty iterations settle
+it, and where the return register's columns should stand with the
+allocator's pins spread, is open; the route stage has not run on these
+partitions.
+
 Earlier state
 -------------
 The text below is the state after run 8, before run 13 found the cause of
