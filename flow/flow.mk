@@ -52,7 +52,10 @@ VIEWS := $(if $(filter cram_top,$(LEVEL)),$(wildcard $(REPLICA_VIEWS)/cram_repli
   $(ALLOC_VIEWS)/cram_alloc.lef $(ALLOC_VIEWS)/cram_alloc_*.lib))
 
 # stage inputs: files, and the sections of the configuration that the stage reads
-SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC)
+# The synthesis stage's database holds the partitions' LEF, so the top's
+# synthesis reruns when a view changes: with the views left out, a rebuild
+# on new views kept the old pins from its earlier synthesis.
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(VIEWS)
 FLOORPLAN_INPUTS = $(RESULTS)/synth.sha256 $(FUNC_SDC) $(VIEWS) \
   $(COMMON)/floorplan.tcl $(COMMON)/macro_check.tcl $(COMMON)/pdn.tcl $(COMMON)/power_check.tcl \
   $(LEVEL_HOOKS)
