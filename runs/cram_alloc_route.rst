@@ -256,3 +256,66 @@ the same pre-ECO database with the script of f884c24. Its netlist, DEF and
 SPEF equal the signed-off round's line for line (``diff`` after the date
 lines: 0 lines each), and the build folder's stamp was taken from that
 run; the sign-off above stands for the database of the current commit.
+
+Rebuild with the east pins three tracks apart (a4ed606)
+-------------------------------------------------------
+
+The top's sign-off of its rebuild at d2ef258 traced 220 of its 257
+global-route overflow to the gcell rows where this block's east pins stood
+on every M6 track, and flat timing read -21.0 ps from the top's ``rst_n``
+into ``grant_select[157]`` (``runs/cram_top_route.rst``). The flow of
+a4ed606 places every pin at least three tracks from the next
+(``PLACE_PINS_ARGS``; at most 11 pins on 31 M6 tracks and 14 on 42 M4
+tracks in any 2 um of the east edge in a placement trial) and gives
+``rst_n`` a 650 ps input budget (``constraints/cram_alloc.func.sdc``,
+``doc/plan.rst``). The block was rebuilt from synthesis in a folder of its
+own (``make -f flow/flow.mk LEVEL=cram_alloc WORK=... eco abstract``, eight
+threads), which then replaced the build folder:
+
+* Placement: slow corner WNS +22.3 ps; clock tree: mean arrival 225.1 ps
+  slow, 153.8 ps fast.
+* Global route: no overflow. Detailed route, 13 iterations to none::
+
+    15847, 5420, 4335, 858, 352, 247, 117, 70, 27, 12, 5, 5, 0
+
+* ECO round (about 25 minutes)::
+
+    worst slack min 7.2 / max -11.0 (extracted, before the round)
+    [INFO FLW-0982] ECO: 2 input ports buffered.
+    [INFO FLW-0985] ECO: 4 port wires of over 100 um buffered halfway.
+    [INFO RSZ-0094] Found 6 endpoints with setup violations.
+        final | ... 5.582 ... grant_select\[28\]$_SDFF_PN0_/D
+    [INFO RSZ-0032] Inserted 36 hold buffers.
+    [INFO FLW-0980] ECO: 101 nets with new, changed or moved pins routed again.
+    violations by iteration: 75, 8, 8, 0
+
+  The six setup misses before the round were the ``rst_n`` paths under
+  their tighter budget. The round ran again after the script gained
+  options for the replica that this block does not set (an intermediate
+  one, since dropped, that kept the clock port net's wire); that run's
+  netlist, DEF and SPEF equal the first's line for line after their date
+  lines (its router went 674, 104, 72, ... to 0). A third run with the
+  script of 9129d4e was running when this was written.
+
+Whole sign-off (``signoff run signoff/cram_alloc.toml -j 6 --record``,
+about 18 minutes)::
+
+  SIGNOFF PASS cram_alloc: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  setup/func/SS: 1e-06 ns (at least 0), rst_n to grant_select[91]$_SDFF_PN0_/D
+  figures: ... cell_area_um2=4119.3 wire_length_um=2.401e+05 power_mw=19.506 setup_slack_ns=1e-06 hold_slack_ns=0.01005
+
+=============================== ================= =====================
+figure                          ECO at cf11710    rebuild, a4ed606 pins
+=============================== ================= =====================
+setup slack, SS                 +2.4 ps           +0.001 ps (rst_n)
+hold slack, FF                  +8.4 ps           +10.1 ps
+port-register skew              19.3 ps           23.9 ps
+clock skew                      --                34.9 ps
+static drop                     0.73%             0.72%
+router violations, DRC          0, clean          0, clean
+cell area                       4,103.5 um2       4,119.3 um2
+=============================== ================= =====================
+
+Setup now binds at ``rst_n`` with its 650 ps budget and nothing to spare;
+the grant loop, which bound before, has more. B0's metal-only patch has
+not run on this database.

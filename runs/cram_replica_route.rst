@@ -303,3 +303,87 @@ commit. Later commits changed the script's top-only steps again; the
 stage ran once more on a fresh copy with the script of f884c24 (1,657 s)
 and again equals the signed-off round line for line in netlist, DEF and
 SPEF, and the build folder's stamp was taken from that run.
+
+Rebuild with the lane pins on two of every three tracks (a4ed606)
+-----------------------------------------------------------------
+
+The top's sign-off of its rebuild at d2ef258 traced its router violations
+at the replicas' edges to this block's lane pins, which stood on every M4
+track over 49 um, so that the facing replica's bits, on the same tracks,
+took the spine's M4 whole (``runs/cram_top_route.rst``). The flow of
+a4ed606 places the 1,024 lane pins itself (``flow/cram_replica/pins.tcl``,
+``place_pin``), two on every three M4 tracks over 73.7 um centred on the
+east edge::
+
+  [INFO FLW-0948] Lane pins: 1024 on M4, two on every three tracks from y = 9.852 um.
+
+The block was rebuilt from synthesis in a folder of its own (``make -f
+flow/flow.mk LEVEL=cram_replica WORK=... eco abstract``, four threads),
+which then replaced the build folder:
+
+* Placement: slow corner WNS +121.9 ps; clock tree: mean arrival 257.7 ps
+  slow, 174.3 ps fast.
+* Global route: no overflow. Detailed route, seven iterations::
+
+    3959, 528, 386, 17, 2, 2, 0
+
+* ECO round. The first four runs did not finish clean:
+
+  - ECO script of a4ed606 (10 ps hold margin): 103 hold buffers on 118
+    endpoints (worst hold +3.9 ps before the round, setup +39.7 ps),
+    about 40 of them in the crowded rows under the north edge; the router
+    stopped on ``[ERROR DRT-1231] Pin update_data\[13\]$_DFF_P_/D does not
+    have access point`` in its second iteration.
+  - With a retry that routes that pin's cell afresh (FLW-0979), the route
+    ran through and ended at 35 violations; with a 5 ps margin (5 hold
+    buffers, 14 nets routed again) it stopped on the same pin and then
+    ended at 26. Nearly all of them were spacing between the clock roots'
+    wires (``clknet_0_clk``, ``clknet_0_clk_regs``, the SRAM and gated
+    roots) and the rails, near the north edge and at the register tree's
+    root.
+  - With the clk port's net keeping its routed wire under added guides,
+    instead of being routed afresh, the route ended at 28 and the port's
+    wire no longer reached its pin (FLW-0987): the idea was dropped.
+
+  A router run on the final database with nothing changed (a session of
+  its own: fillers removed, ``detailed_route -droute_end_iter 1``) found
+  28 violations after its first iteration, the same class, where the
+  route stage had ended at none; with the non-default rules taken off the
+  12 clock root nets first, it found none at 90% of its first iteration.
+  The round now does that in this block (``ECO_CLOCK_NDR = off``), with a
+  5 ps hold margin (``ECO_HOLD_MARGIN``), in the configuration's eco
+  section::
+
+    worst slack min 3.9 / max 39.7 (extracted, before the round)
+    [INFO FLW-0985] ECO: 1 port wires of over 100 um buffered halfway.
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    [INFO FLW-0980] ECO: 14 nets with new, changed or moved pins routed again.
+    [INFO FLW-0977] ECO: non-default rules taken off 12 clock nets.
+    violations by iteration: 11, 0
+    [INFO FLW-0988] ECO: clock port clk reached by its wire.
+
+  The wires that were routed with double spacing keep it; the rules only
+  stop binding the router in this round.
+
+Whole sign-off (``signoff run signoff/cram_replica.toml -j 5 --record``,
+about 16 minutes)::
+
+  SIGNOFF PASS cram_replica: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  setup/func/SS 0.037057 ns, rst_n to even_pick[74]$_SDFF_PN0_/D
+  hold/func/FF 0.005356 ns, update_data[44]$_DFF_P_/QN to u_sram_odd.u_macro/wd_in[44]
+  figures: ... cell_area_um2=1679.1 wire_length_um=1.0806e+05 power_mw=10.395 setup_slack_ns=0.037057 hold_slack_ns=0.005356
+
+=============================== ================= =====================
+figure                          ECO at cf11710    rebuild, a4ed606 pins
+=============================== ================= =====================
+setup slack, SS                 +33.1 ps          +37.1 ps
+hold slack, FF                  +9.3 ps           +5.4 ps
+port-register skew              19.3 ps           22.5 ps
+clock skew                      33.9 ps           38.5 ps
+static drop                     0.55%             0.48%
+router violations, DRC          0, clean          0, clean
+wire length                     119,959 um        108,060 um
+=============================== ================= =====================
+
+Hold is met with 5.4 ps at FF, less than before: the round now repairs to
+a 5 ps margin, which its own timing met.

@@ -49,4 +49,7 @@ cram_top_route     top       groute    d2ef258    -70.5     -70.5        +7.5   
 cram_top_route     top       route     d2ef258    --        --           --           257          116 rt  lane-pin shorts at the replicas
 cram_top_route     top       sign-off  d2ef258    +2.2      0            +7.0         257          107 rt  ECO f884c24; DRC V6 1,496, LVS 17
 cram_top_route     top       flat      d2ef258    -21.0     -21.0        -0.6         --           --      skew 103.7 ps SS, insertion 588.7
+cram_replica_route replica   sign-off  9129d4e    +37.1     0            +5.4         0            0       1,679.1, lane pins 2 of 3, PASS
+cram_alloc_route   alloc     sign-off  9129d4e    +0.0      0            +10.1        0            0       4,119.3, pins 3 apart, PASS
+cram_top_groute    top       groute    9129d4e    --        --           --           280 / 346    --      runs 19/20, new lane / both pins, 3 it.
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================

@@ -1,18 +1,18 @@
 name,figure,value
 cram_alloc,bench_latency_cycles,6
 cram_alloc,bench_return_bytes_per_cycle,128
-cram_alloc,cell_area_um2,4103.45
+cram_alloc,cell_area_um2,4119.27
 cram_alloc,core_area_um2,7234.8
 cram_alloc,die_area_um2,7614
 cram_alloc,excepted_endpoints,0
 cram_alloc,exceptions,2
-cram_alloc,hold_slack_ns,0.008432
+cram_alloc,hold_slack_ns,0.01005
 cram_alloc,period_ns,1
-cram_alloc,power_mw,19.5353
-cram_alloc,setup_slack_ns,0.00244
+cram_alloc,power_mw,19.5055
+cram_alloc,setup_slack_ns,1e-06
 cram_alloc,synth_cells,26256
 cram_alloc,timed_endpoints,15248
-cram_alloc,wire_length_um,240798
+cram_alloc,wire_length_um,240096
 cram_alloc_b0,bench_latency_cycles,6
 cram_alloc_b0,bench_return_bytes_per_cycle,128
 cram_alloc_b0,cell_area_um2,4103.45
@@ -29,18 +29,18 @@ cram_alloc_b0,timed_endpoints,15262
 cram_alloc_b0,wire_length_um,241328
 cram_replica,bench_latency_cycles,6
 cram_replica,bench_return_bytes_per_cycle,128
-cram_replica,cell_area_um2,1698.8
+cram_replica,cell_area_um2,1679.08
 cram_replica,core_area_um2,8924.68
 cram_replica,die_area_um2,9342
 cram_replica,excepted_endpoints,0
 cram_replica,exceptions,2
-cram_replica,hold_slack_ns,0.009295
+cram_replica,hold_slack_ns,0.005356
 cram_replica,period_ns,1
-cram_replica,power_mw,10.5303
-cram_replica,setup_slack_ns,0.033075
+cram_replica,power_mw,10.3948
+cram_replica,setup_slack_ns,0.037057
 cram_replica,synth_cells,10254
 cram_replica,timed_endpoints,8950
-cram_replica,wire_length_um,119959
+cram_replica,wire_length_um,108058
 cram_top,bench_latency_cycles,6
 cram_top,bench_return_bytes_per_cycle,128
 cram_top,cell_area_um2,1440.15

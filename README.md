@@ -22,21 +22,20 @@ ring node at the spine's foot.
 
 Each row names the run that made its figure, and `runs/runs.rst` gives
 each run's commit. The partitions' figures come from their whole sign-off
-runs on the ECO round of commit cf11710 (sources of commit 79bd969), which
-end in SIGNOFF PASS for `cram_replica` and `cram_alloc`; the ECO stage
-with the script of f884c24 reproduces both rounds' netlists, DEF and SPEF
-exactly. The top's layout
+runs on their rebuilds with the flow of commit 9129d4e (lane pins on two
+of every three M4 tracks, the allocator's pins three tracks apart and its
+650 ps reset budget), which end in SIGNOFF PASS for `cram_replica` and
+`cram_alloc`. The top's layout
 figures marked "first pass" come from commits 0cfdbf3, 10e8d56 and c502578;
 this pass's top was built on the partitions' routed views, last inside
 make with the flow of commit d2ef258 (placement hook: return register
 clear of the allocator's east pin band) and the ECO script of f884c24,
 through its ECO round, and read by a whole sign-off run and `make flat`
-(figures "d2ef258" below). The flow at this commit changes the partitions'
-pins (lane pins on two of every three M4 tracks, the allocator's pins
-three tracks apart), the allocator's reset budget, the top's grid vias,
-clock budget placement and ECO margins after that run; the partitions'
-SIGNOFF PASS below is for their builds with the flow of f884c24, and the
-partitions and the top are being rebuilt with this flow. Function
+(figures "d2ef258" below), on the partitions as signed off at f884c24.
+The flow since then changes the partitions' pins, the allocator's reset
+budget, the top's grid vias, clock budget placement and ECO margins; the
+top has not yet been rebuilt on the rebuilt partitions (trials 19 and 20
+in `runs/cram_top_groute.rst` placed it and routed it globally). Function
 figures come from the partitions' whole sign-off runs, which run the bench
 at the top with each partition in place. Every figure that rests on the
 SRAM's typical-only view is an estimate. The top is not signed off.
@@ -48,9 +47,9 @@ SRAM's typical-only view is an estimate. The top is not signed off.
 | RTL line and branch coverage | 90% | 100% / 100% (A0); B0 allocator 158/158 lines, 33/33 branches | same, coverage; `make b0-function` |
 | mutants caught | 85% all, 70% control | 96.7% (A0); B0 allocator 30/30, 20/20 control | same, mutants; `make b0-function` |
 | size | about 109,000 cells (estimate) | about 93,200 (replica 12,833 x 4 placed, allocator 28,981, top 12,582 in the first pass) | `doc/plan.rst`, Cell counts; sign-off figures |
-| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +33.1 ps, hold +9.3 ps, port-register skew 19.3 ps, clock skew 33.9 ps, IR 0.55%, DRC and LVS clean | `runs/cram_replica_route.rst`, ECO round at cf11710 |
-| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +2.4 ps, hold +8.4 ps, port-register skew 19.3 ps, IR 0.73%, DRC and LVS clean | `runs/cram_alloc_route.rst`, ECO round at cf11710 |
-| cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +2.3 ps, hold +7.8 ps, frozen against A0; GDS XOR: no front-end difference | `runs/b0_layout.rst`, run 4 |
+| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | `runs/cram_replica_route.rst`, rebuild with the a4ed606 lane pins |
+| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.001 ps (at `rst_n`, 650 ps budget), hold +10.1 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild with the a4ed606 pins |
+| cram_alloc B0, whole sign-off | SIGNOFF PASS | on the A0 allocator signed off at f884c24: PASS, 28 checks: setup +2.3 ps, hold +7.8 ps, frozen against A0; GDS XOR: no front-end difference; not yet run on the rebuilt allocator | `runs/b0_layout.rst`, run 4 |
 | cram_top, whole sign-off | SIGNOFF PASS | d2ef258 after its ECO round: SIGNOFF FAIL, 23 checks pass (setup +2.2 ps, hold +7.0 ps, IR, crossings, constrained, equivalence, gate simulation); fail: routing, LVS (17 router shorts), DRC (V6 spacing 1,496 in the grid's via stacks, one M6 bend), port skew 59.1 ps at one spare flip-flop, slew 324.1 ps at one pin | `runs/cram_top_route.rst`, sign-off of the ECO round at d2ef258 |
 | cram_top global route | no overflow | rebuild at d2ef258 (register clear of `u_alloc`'s east pin band): 257 after 30 iterations, 220 of it in the return region at that band's densest pins; route stage at 14afce2: 473 (7 at `u_replica3`'s spine edge); 79bd969: 673 | `runs/cram_top_groute.rst`, runs 16-18; `runs/cram_top_route.rst` |
 | routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top at d2ef258 after its ECO round: 107 router violations at the replicas' lane pins (116 after its route stage, 128 at 14afce2, 206 at 79bd969), LVS 17 shorts, DRC V6.S.1-2-3 1,496 and M6.AUX.3 1 | route records |
@@ -74,9 +73,10 @@ run, the constraints of every level and mode, the proof that the allocator
 never asserts the lane selects that the top ties low
 (`scripts/prove_constant_selects.sh`), the warp-queue depth decision,
 revision B0's RTL, bench and function sign-off as patches on a copy of the
-sources (`eco/b0`), and both partitions: `cram_replica` and `cram_alloc`
-end in SIGNOFF PASS in whole runs (both modes, SS, TT and FF) on the ECO
-round of commit cf11710, with their figures recorded in `runs/signoff.csv`.
+sources (`eco/b0`), and both partitions: `cram_replica` and `cram_alloc`,
+rebuilt with the pin spacing that the top's routing needs, end in SIGNOFF
+PASS in whole runs (both modes, SS, TT and FF), with their figures
+recorded in `runs/signoff.csv`.
 
 RTL freeze is declared at commit 220ecda. Since then `rtl/cram_top.v` ties
 the replicas' selects of lanes below their index low, which the sign-off
@@ -99,11 +99,9 @@ Open, with figures and causes in `signoff/pending` and the run records:
   -21.0 ps from `rst_n` into the allocator and hold -0.6 ps at FF; the
   clock budget's buffer placement, the allocator's 650 ps reset budget
   and the top's 20 ps ECO hold margin address them, not yet rebuilt;
-- both partitions again: they are rebuilt with the new pin spacing (and
-  the allocator with its reset budget), and their SIGNOFF PASS at f884c24
-  does not carry over to those builds until their sign-off runs again;
-- B0: the top in B0 (the allocator in B0 ends in SIGNOFF PASS), the
-  hand-off set and release 1.0;
+- B0: the metal-only patch on the rebuilt allocator (B0 ended in SIGNOFF
+  PASS on the allocator of f884c24), the top in B0, the hand-off set and
+  release 1.0;
 - the architecture changes of this pass (interleaved slots, pin bands,
   clock budget, reset pin at the spine's foot, narrow M7 straps, M7 out of
   the router's transition-layer halving) have not had an outside review.
