@@ -200,9 +200,13 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
      - A mirrored replica can't keep both its M4 and M6 lane pins on the
        top's tracks, and the macro placer refuses the upper-row copies.
      - medium
-     - The lane pins are on M4 alone, at least one track apart.
-     - The floorplan check of pin sides and layers, and the top's
-       placement (``runs/cram_top_place.rst``).
+     - The lane pins are on M4 alone, two on every three tracks (first
+       on every track, which filled the spine's M4 along the band, since
+       the facing replica's bits share those tracks).
+     - The floorplan check of pin sides and layers, the top's placement
+       (``runs/cram_top_place.rst``), and global-route trial 19
+       (``runs/cram_top_groute.rst``: the spine's M4 beside the pins at
+       7.3 to 8.1 of 11.9 tracks, against 11.9 before).
    * - L4
      - Control synchronizers reset by ``rst_n`` drop ``UPDATE_HOLD`` for two
        cycles after a core reset, so an update taken right after the reset
@@ -288,7 +292,10 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        and in the route stage at 14afce2 (``runs/cram_top_route.rst``) 128
        router violations remain at the replicas' M4 lane pins, where the
        spine's M4 and M5 beside the pins are full and lane nets come to
-       their pins from over the partition.
+       their pins from over the partition (107 after the ECO round of the
+       rebuild at d2ef258, whose sign-off traced them to lane pins on every
+       M4 track; the replica now places them on two of every three, and the
+       top has not been routed on it yet).
    * - C2
      - The partitions' registers sat 215 to 225 ps behind their clock pins,
        the top's own registers averaged about 403 ps and the partition pins
