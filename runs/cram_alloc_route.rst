@@ -294,8 +294,10 @@ threads), which then replaced the build folder:
   options for the replica that this block does not set (an intermediate
   one, since dropped, that kept the clock port net's wire); that run's
   netlist, DEF and SPEF equal the first's line for line after their date
-  lines (its router went 674, 104, 72, ... to 0). A third run with the
-  script of 9129d4e was running when this was written.
+  lines (its router went 674, 104, 72, ... to 0). A third run, on a copy
+  of the build folder with the script of 9129d4e (2,278 s), again equals
+  the first line for line in netlist, DEF and SPEF, and the build folder's
+  ECO stamp was taken from it.
 
 Whole sign-off (``signoff run signoff/cram_alloc.toml -j 6 --record``,
 about 18 minutes)::
