@@ -114,9 +114,10 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It passed on a clean checkout of commit f48043b with an empty HOME (18
-checks passed, none failed, under 20 minutes), as it did on cc18511,
-413360b, 6d5add8 and a3dc06d; the later commits change run records only.
+It passed on a clean checkout of commit ee19d11 with an empty HOME (18
+checks passed, none failed, under 20 minutes), as it did on f48043b,
+cc18511, 413360b, 6d5add8 and a3dc06d; the later commits change run
+records, the review table and the README only.
 It runs `signoff run
 signoff/cram_top.toml --only lock,design,bench,coverage,mutants`,
 the four-state Icarus run, the proof of the constant lane selects, the flow
