@@ -685,3 +685,41 @@ partitions show only the pins of their abstracts)::
 
 The script stops with exit status 1 on an empty list (seen on a header-only
 file). No sign-off drop run has been made on a later top of this pass.
+
+Rebuild on the rebuilt partitions (flow of 3224ebd)
+---------------------------------------------------
+
+The top was rebuilt inside ``make`` (``make -f flow/flow.mk LEVEL=cram_top
+eco``, twelve threads) on the partitions signed off with the new pin
+spacing (lane pins on two of every three M4 tracks, the allocator's pins
+three tracks apart), with the fixes of a4ed606 (grid V6 cut pitch, clock
+budget buffers beside the pin they delay, ECO margins of 20). A first start
+placed the top on the old pins: its synthesis stage was unchanged, and the
+synthesis database still held the partitions' earlier LEF (the return
+register's placement found the allocator's old dense band at y = 255 to
+284 um, which the new pins no longer have). It was stopped at its global
+route, and the synthesis stage now hashes the views (3224ebd); the second
+start synthesized again::
+
+  [INFO FLW-0968] Merge: 2048 cells moved to their lane bits' height in 43 columns; 0 bits of the two rows reach other than one cell.
+  [INFO FLW-0945] Return register: 1024 flip-flops in 43 columns under the spine's merge columns, clear of y none um.
+  [INFO FLW-0931] Placed slow corner: WNS -76.1, TNS -76.1.
+  [INFO FLW-0995] Clock budget: 82 groups at 530 ps, farthest 9.9 ps off, 381 delay buffers, 2 groups split from a shared driver.
+  [INFO RSZ-0032] Inserted 185 hold buffers.
+
+Setup after the clock-tree stage's repair is -66.1 ps at ``scan_out[62]``,
+the path that the ECO stage's partition-pin buffer serves. Global route,
+thirty iterations (about 60 minutes)::
+
+  M4 3   M5 17   M6 219   M7 1   total 240
+
+against 257 at d2ef258. By area (gcell reader of ``5_1_grt.odb``): M6 at
+y = 200 to 210 um, x = 140 to 170 um, above ``u_replica3``'s north edge
+(134; the same place as trial 20), 102 on M6 in the return region (rows y
+= 270 to 280 um), 21 at ``u_replica3``'s spine edge (M5 14), 17 in the
+central channel and 20 west of ``u_alloc``. Zero overflow was not reached,
+so the plan's rule for detailed routing is not met; the stage hands the
+guides on as before, and its detailed route was running when this record
+was written. The cause of the M6 overflow above ``u_replica3`` (merged
+lane bits turning east toward a return register that now fills its fence,
+and the east buses; trial 20) is the next to remove.

@@ -52,4 +52,5 @@ cram_top_route     top       flat      d2ef258    -21.0     -21.0        -0.6   
 cram_replica_route replica   sign-off  9129d4e    +37.1     0            +5.4         0            0       1,679.1, lane pins 2 of 3, PASS
 cram_alloc_route   alloc     sign-off  9129d4e    +0.0      0            +10.1        0            0       4,119.3, pins 3 apart, PASS
 cram_top_groute    top       groute    9129d4e    --        --           --           280 / 346    --      runs 19/20, new lane / both pins, 3 it.
+cram_top_route     top       groute    3224ebd    -66.1     -66.1        +10.1        240          --      rebuilt partitions; CTS WNS, 30 it.
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================

@@ -33,9 +33,10 @@ clear of the allocator's east pin band) and the ECO script of f884c24,
 through its ECO round, and read by a whole sign-off run and `make flat`
 (figures "d2ef258" below), on the partitions as signed off at f884c24.
 The flow since then changes the partitions' pins, the allocator's reset
-budget, the top's grid vias, clock budget placement and ECO margins; the
-top has not yet been rebuilt on the rebuilt partitions (trials 19 and 20
-in `runs/cram_top_groute.rst` placed it and routed it globally). Function
+budget, the top's grid vias, clock budget placement and ECO margins. The
+top's rebuild on the rebuilt partitions with that flow (3224ebd) ended its
+global route at 240 overflow and was in detailed routing at this commit;
+nothing later than its global route is recorded. Function
 figures come from the partitions' whole sign-off runs, which run the bench
 at the top with each partition in place. Every figure that rests on the
 SRAM's typical-only view is an estimate. The top is not signed off.
@@ -51,7 +52,7 @@ SRAM's typical-only view is an estimate. The top is not signed off.
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.001 ps (at `rst_n`, 650 ps budget), hold +10.1 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild with the a4ed606 pins |
 | cram_alloc B0, whole sign-off | SIGNOFF PASS | on the A0 allocator signed off at f884c24: PASS, 28 checks: setup +2.3 ps, hold +7.8 ps, frozen against A0; GDS XOR: no front-end difference; not yet run on the rebuilt allocator | `runs/b0_layout.rst`, run 4 |
 | cram_top, whole sign-off | SIGNOFF PASS | d2ef258 after its ECO round: SIGNOFF FAIL, 23 checks pass (setup +2.2 ps, hold +7.0 ps, IR, crossings, constrained, equivalence, gate simulation); fail: routing, LVS (17 router shorts), DRC (V6 spacing 1,496 in the grid's via stacks, one M6 bend), port skew 59.1 ps at one spare flip-flop, slew 324.1 ps at one pin | `runs/cram_top_route.rst`, sign-off of the ECO round at d2ef258 |
-| cram_top global route | no overflow | rebuild at d2ef258 (register clear of `u_alloc`'s east pin band): 257 after 30 iterations, 220 of it in the return region at that band's densest pins; route stage at 14afce2: 473 (7 at `u_replica3`'s spine edge); 79bd969: 673 | `runs/cram_top_groute.rst`, runs 16-18; `runs/cram_top_route.rst` |
+| cram_top global route | no overflow | rebuild on the rebuilt partitions (flow of 3224ebd): 240 after 30 iterations, 134 of it on M6 above `u_replica3`'s north edge, 102 in the return region, 21 at `u_replica3`'s spine edge; d2ef258: 257 (220 at the allocator's old dense east pins); 79bd969: 673 | `runs/cram_top_route.rst`; `runs/cram_top_groute.rst`, runs 16-20 |
 | routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top at d2ef258 after its ECO round: 107 router violations at the replicas' lane pins (116 after its route stage, 128 at 14afce2, 206 at 79bd969), LVS 17 shorts, DRC V6.S.1-2-3 1,496 and M6.AUX.3 1 | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
 | SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2%, top 0.05% placed (first pass) | `scripts/targets.sh`, placement log |
@@ -93,8 +94,11 @@ Open, with figures and causes in `signoff/pending` and the run records:
   tracks), 1,496 V6 spacing errors in the top grid's via stacks (cut
   pitch now 0.08 um), a spare flip-flop's port skew (clock budget buffers
   now beside the pin they delay) and one slew pin (ECO margin 20%). The
-  global route's overflow (257 at d2ef258, 220 of it at the allocator's
-  densest east pins, now three tracks apart) is open until the rebuild;
+  top's rebuild on the rebuilt partitions ended its global route at 240
+  overflow (257 at d2ef258), now mostly on M6 above `u_replica3`'s north
+  edge, where merged lane bits turn toward the return register and the
+  east buses come down; its detailed route, ECO round and sign-off had
+  not finished at this commit;
 - flat timing (`make flat`) at d2ef258: clock skew 103.7 ps at SS, setup
   -21.0 ps from `rst_n` into the allocator and hold -0.6 ps at FF; the
   clock budget's buffer placement, the allocator's 650 ps reset budget
