@@ -407,6 +407,57 @@ it, and where the return register's columns should stand with the
 allocator's pins spread, is open; the route stage has not run on these
 partitions.
 
+Runs 21 and 22: the return register out of the allocator's pin band
+-------------------------------------------------------------------
+
+The route stage of the rebuild on the new partitions (flow of 3224ebd,
+``runs/cram_top_route.rst``) ended its global route at 240 after thirty
+iterations. Read from its ``5_1_grt.odb`` (gcell reader, 0.57 um gcells),
+the allocator's east pins are not spread over its 76 um east edge: 370 of
+the 410 signal pins on that edge stand between y = 248 and 288 um
+(``gnt_sel`` 120, ``wr_data_east`` 96, ``gnt_word_east`` 64, ``beat_mask``
+32, ``gnt_row`` 32 and others). Across the return register's fence (x = 112
+to 146 um) M6 is then 6 to 9 of 9 tracks a gcell in those rows, against
+2 to 5 below y = 248 um, so east grant nets leave the band down the spine's
+east edge and step east on M6 above ``u_replica3`` to the M7 column of
+their pin (``gnt_sel[116]``: down the spine from y = 255 um, east at
+y = 207.7 um from x = 144.8 to 167.6 um, down M7 over ``u_replica3``). M7
+over ``u_replica3`` is 4 to 5 of 9 tracks a gcell, so the crossing itself
+has room; the cut at x = 146 um, y = 208 to 296 um, is under its capacity
+on M2, M4 and M6 in sum. Two trials moved the return register out of the
+way, each with the flow of f96d9a7 and three iterations on three threads,
+as runs 19 and 20:
+
+* Run 21: the register's band rule (``return_align`` in
+  ``flow/cram_top/global_place.tcl``) takes every 1 um of the allocator's
+  east edge with M6 pins on a quarter of its tracks, not half: ``clear of
+  y 227.0 to 288.0 um``, so the 1,024 flip-flops stand in y = 209 to 227
+  um. Placed WNS -75.8 ps, as before.
+* Run 22: the fence reaches to the middle of ``u_replica3``
+  (``flow/cram_top/structures.tcl``, x = 111 to 196 um) and the band is
+  counted in 8 um bins with pins on a quarter of the M6 tracks (``clear of
+  y 254.0 to 282.0 um``), so that the flip-flops spread east under their
+  ports. Placed WNS +3.3 ps.
+
+Overflow after three iterations by area::
+
+  run                               r3 edge  return region  central ch.  other  total (router)
+  20  new lane and allocator pins   45       170            11           120    346
+  21  register below the band       16       342            11           10     373
+  22  fence to x = 196 um           630      53             69           139    886
+
+Neither is taken. In run 21 the band's M6 clears (M6 41 in all), but the
+register's 1,024 output nets now climb through the band to the ports and
+overflow M7 and M5 there (M7 260, M5 72, at x = 110 to 120 um and 150 to
+160 um, y = 220 to 260 um). In run 22 the return region clears, but the
+merged lane bits bound for the eastern flip-flops turn east at the spine's
+east edge, on M6 along ``u_replica3``'s lane pins (534 on M6 at
+x = 140 to 150 um, y = 130 to 210 um). The register above the spine, as
+built, stays the best of the three. What the trials point to is the
+allocator's pin band itself: its east pins spread over the whole edge
+would halve the M6 demand that the band puts on the rows the register
+stands in. That is an allocator rebuild and then the top's, not run.
+
 Earlier state
 -------------
 The text below is the state after run 8, before run 13 found the cause of
