@@ -19,6 +19,13 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# A0 timing from its own global route, before the change, which also
+# chooses where the patch taps a signal that A0 buffers
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # existing nets
 # A register is found by the name synthesis gave it, such as
 # stage_one[0]$_SDFF_PN0_, whatever the suffix.
@@ -53,6 +60,53 @@ proc driver {net} {
   utl::error FLW 962 "B0: net [$net getName] has no driving cell."
 }
 
+# The copy of NET's signal with the most setup slack: NET itself or the
+# output of a buffer behind it, through buffers only. A new load on a buffer's
+# output slows that buffer's loads alone, so the patch taps the copy whose
+# paths have the most room. In the A0 allocator of 9129d4e, stage_two[1]'s
+# QN met setup by 0.9 ps into remaining[27], and one inverter on that net
+# (its rerouted wire 0.9 fF more) missed by 3.1 ps at sign-off.
+proc output_slack {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        utl::error FLW 973 "B0: no timing pin for the driver of net [$net getName]."
+      }
+      return [get_property $pin slack_max]
+    }
+  }
+  utl::error FLW 962 "B0: net [$net getName] has no driving cell."
+}
+
+proc quiet_copy {net} {
+  set best $net
+  set best_slack [output_slack $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set slack [output_slack $output]
+      if {$slack > $best_slack} {
+        set best $output
+        set best_slack $slack
+      }
+      lappend queue $output
+    }
+  }
+  utl::info FLW 972 [format "B0: %s is taken at net %s, setup slack %.1f ps." \
+    [$net getName] [$best getName] $best_slack]
+  return $best
+}
+
 # the load select of entry e: tag[6e] takes the request's tag through
 # AO21(tag, select, NOR2(QN, select)), behind hold buffers
 proc load_select {entry} {
@@ -85,8 +139,8 @@ set existing [dict create \
   decision [pin_net $issue D] \
   beat_n [pin_net [register {beat_two[38]}] QN] \
   replay_n [pin_net [register replay] QN] \
-  stage_two_0_n [pin_net [register {stage_two[0]}] QN] \
-  stage_two_1_n [pin_net [register {stage_two[1]}] QN] \
+  stage_two_0_n [quiet_copy [pin_net [register {stage_two[0]}] QN]] \
+  stage_two_1_n [quiet_copy [pin_net [register {stage_two[1]}] QN]] \
   target_0 [load_select 0] \
   target_1 [load_select 1]]
 dict for {name net} $existing {
@@ -308,11 +362,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# A0 timing from its own global route, before the change
-global_route -start_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# A0 timing from its own global route, before the change (from above)
 report_checks -corner slow -path_delay max -to [get_pins [$issue getName]/D] -digits 1
 
 # rewiring
@@ -432,7 +482,11 @@ set route_args {}
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/7_b0_eco_drc.rpt -verbose 1 {*}$route_args
+# A pin that the router finds no access point for has its cell's nets
+# routed again as well (route_retry.tcl): in metal only, so the change stays
+# metal-only, and the record names those nets.
+source [file dirname [info script]]/../../flow/common/route_retry.tcl
+detailed_route_retry $::env(REPORTS_DIR)/7_b0_eco_drc.rpt $route_args
 
 # no cell added, removed, moved, turned or resized
 set moved 0
