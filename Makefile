@@ -72,19 +72,16 @@ route:
 	$(FLOW) LEVEL=cram_alloc eco abstract
 	$(FLOW) LEVEL=cram_top eco
 
-# hand-off set for integration: the top's GDS, LEF and Liberty of each
-# corner, and each level's netlist, parasitics and constraints
+# hand-off sets of both revisions for integration (scripts/handoff.sh):
+# each level's routed database, GDS, netlist, parasitics and constraints,
+# the top's GDS, LEF and Liberty of each corner, the sign-off reports, the
+# spare maps, and B0's GDS XOR against A0
 HANDOFF = build/handoff
 handoff: route
 	$(FLOW) LEVEL=cram_top abstract
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp build/cram_top/cram_top.gds build/cram_top/cram_top.lef build/cram_top/cram_top_*.lib $(HANDOFF)
-	for level in cram_top cram_alloc cram_replica; do \
-	  cp $(call RESULTS,$$level)/6_final.v $(HANDOFF)/$$level.v && \
-	  cp $(call RESULTS,$$level)/6_final.spef $(HANDOFF)/$$level.spef && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF) || exit 1; \
-	done
-	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory b0-layout b0-top
+	scripts/handoff.sh a0 $(HANDOFF)/a0
+	scripts/handoff.sh b0 $(HANDOFF)/b0
 
 # sign-off of every level from its routed database, then the project's own
 # checks; outside CI

@@ -6,9 +6,20 @@ set name $::env(DESIGN_NAME)
 if {$corner ne "lef"} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   if {$corner eq "typical"} {
+    # ADDITIONAL_LIBS holds a hardened partition's slow view, whose typical
+    # view stands beside it; a view of one corner only (the SRAM's) is kept
     set libraries $::env(TC_NLDM_LIB_FILES)
     if {[info exists ::env(ADDITIONAL_LIBS)]} {
-      lappend libraries {*}$::env(ADDITIONAL_LIBS)
+      foreach file $::env(ADDITIONAL_LIBS) {
+        if {[regsub {_slow\.lib$} $file _typical.lib typical]} {
+          if {![file exists $typical]} {
+            puts "abstract: no typical view $typical beside $file"
+            exit 1
+          }
+          set file $typical
+        }
+        lappend libraries $file
+      }
     }
   } else {
     set libraries $::env([string toupper $corner]_LIB_FILES)
