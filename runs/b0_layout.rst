@@ -458,3 +458,61 @@ of ``runs/signoff.csv`` and ended::
   SIGNOFF PASS cram_alloc_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 Not run on run 4: the top in B0 (the top of this pass was not yet routed).
+
+Run 5: on the rebuilt A0
+------------------------
+
+``make b0-layout`` (two threads) on the allocator rebuilt with its pins
+three tracks apart and its 650 ps reset budget, which ends in SIGNOFF PASS
+(``build/cram_alloc``, ECO round of 9129d4e), with ``eco/b0/metal_eco.tcl``
+of f96d9a7::
+
+  [INFO FLW-0969] B0: 33 spare cells used, 62 nets changed.
+  [INFO DRT-0199]   Number of violations = 275.   (then 12, 5, 0)
+  [INFO FLW-0971] B0: 64714 cells, every master and place as in A0.
+
+The GDS XOR against A0 (``$PYTHON_EXE scripts/gds_xor.py
+build/cram_alloc/results/asap7/cram_alloc/base/6_final.gds
+build/b0/layout/results/asap7/cram_alloc/b0/6_final.gds``)::
+
+  layers differing outside the front end: M1 drawing (19/0), M2 drawing (20/0), V1 drawing (21/0), V2 drawing (25/0), M3 drawing (30/0), V3 drawing (35/0), M4 drawing (40/0), V4 drawing (45/0), M5 drawing (50/0), V5 drawing (55/0), M6 drawing (60/0)
+  gds_xor: PASS no front-end layer differs (36 layers compared in 228 s)
+
+Whole sign-off after ``make b0-synth`` (which synthesized the patched RTL
+again, since the allocator's SDC had changed with its reset budget;
+``signoff run signoff/cram_alloc_b0.toml -j 3 --record --out
+build/signoff/cram_alloc_b0``)::
+
+  fail setup/func/SS: -0.003057 ns (at least 0), stage_two[1]$_SDFF_PN0_/QN to remaining[27]$_DFFE_PP_/D; 3 of 6837 endpoints miss, by 0.00577 ns in all
+  SIGNOFF FAIL cram_alloc_b0 (not signed off): 27 passed; failed: slack
+
+Every other check passed (frozen, equiv, electrical, routing, LVS, DRC,
+bench, coverage, mutants, gatesim among them; hold +10.0 ps). The cause,
+read from the two sign-off reports: A0 meets this path by 0.9 ps, and the
+patch's one new load on ``stage_two[1]``'s QN net (Change 2's inverter)
+reroutes that net, whose capacitance goes from 35.71 to 36.65 fF; the QN
+slew rises from 127 to 134 ps and ``place4878`` behind it takes 112.6 ps
+instead of 97.2 ps. The patch now takes each signal that A0 buffers at the
+copy with the most setup slack, the net itself or a buffer's output behind
+it (``quiet_copy`` in the script, 47f1fe6), so that the new load slows
+only that buffer's loads::
+
+  [INFO FLW-0972] B0: _02764_ is taken at net net4913, setup slack 435.9 ps.
+  [INFO FLW-0972] B0: _00040_ is taken at net net4881, setup slack 299.0 ps.
+
+The layout with that tap stopped in the third iteration of its detailed
+route (175 violations, then 9)::
+
+  [ERROR DRT-1231] Pin matrix\[190\]$_DFFE_PP_/D does not have access point
+
+on a cell that the patch does not touch, as A0's ECO rounds have met
+(``flow/common/eco.tcl``). The script now routes that pin's cell's nets
+again in metal and runs the router once more, at most three times
+(``flow/common/route_retry.tcl``); on the next start::
+
+  [WARNING FLW-0979] Route: matrix\[190\]$_DFFE_PP_/D had no access point (attempt 1); 5 nets of its cell routed afresh: clknet_leaf_89_clk, _02381_, _03544_, net5589, _01875_.
+
+One of the five is a clock leaf net: its wire is routed again, its cells
+and sinks stay as in A0. That start's result follows below when it has
+run; the top in B0 (``make b0-top``, ``signoff/cram_top_b0.toml``) has
+not run.

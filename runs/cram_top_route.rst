@@ -719,7 +719,111 @@ y = 200 to 210 um, x = 140 to 170 um, above ``u_replica3``'s north edge
 = 270 to 280 um), 21 at ``u_replica3``'s spine edge (M5 14), 17 in the
 central channel and 20 west of ``u_alloc``. Zero overflow was not reached,
 so the plan's rule for detailed routing is not met; the stage hands the
-guides on as before, and its detailed route was running when this record
-was written. The cause of the M6 overflow above ``u_replica3`` (merged
-lane bits turning east toward a return register that now fills its fence,
-and the east buses; trial 20) is the next to remove.
+guides on as before. Trials 21 and 22 (``runs/cram_top_groute.rst``) trace
+the M6 overflow to the allocator's east pins, 370 of 410 of them in y =
+248 to 288 um, and find no better place for the return register.
+
+Detailed route, ECO round, sign-off and flat timing
+---------------------------------------------------
+
+The build above went on inside ``make`` with the flow of f96d9a7 (the
+route stage again from its clock-tree stamp, twelve threads). Three
+well-founded attempts at zero overflow (runs 19 to 22, after runs 13 to 18)
+had not reached it, so detailed routing ran on the 240 as the closure
+issue allows for a target missed three times; the overflow stays open.
+
+* Route stage (5,248 s): global route as above, then detailed routing,
+  3,674 violations after its first pass, then 413, 163, 75, 43, 39, 39,
+  37, 35, 35, and 33 at the end (116 at d2ef258), all at partition pins.
+* Final stage: 278 s.
+* ECO round (``flow/common/eco.tcl``, margins of the eco section: slew
+  20%, hold 20 ps; 6,786 s with its report and GDS)::
+
+    [INFO FLW-0946] ECO: 9 partition outputs buffered beside their pins.
+    [INFO RSZ-0034] Found 508 slew violations.
+    [INFO RSZ-0038] Inserted 819 buffers in 477 nets.
+    [INFO RSZ-0094] Found 2 endpoints with setup violations.   (WNS +6.727 ps after)
+    [INFO RSZ-0032] Inserted 31 hold buffers.
+    [INFO FLW-0980] ECO: 2793 nets with new, changed or moved pins routed again.
+    [INFO DRT-0199]   Number of violations = 30.
+
+  Detailed routing in the round: 9,235, 240, 160, 37, then 30 in each
+  of the four later iterations that ran.
+
+Whole sign-off of the round's database (``signoff run
+signoff/cram_top.toml -j 8 --record``, about 57 minutes)::
+
+  SIGNOFF FAIL cram_top (not signed off): 23 passed; failed: drc, slack, clocks; open: routing, lvs, electrical
+
+What passes, among the 23: equivalence, bench, gate simulation, mutants,
+crossings, constraints, grid, macros, levels and IR (``scripts/ir_map.py
+build/signoff/cram_top/ir 0.7 2.0 runs/img/cram_top_ir.png``: VDD 5.64 mV,
+0.81%, at (196.1, 55.2); VSS 13.03 mV, 1.86%, at (61.1, 247.5), against
+the top's 2.0%). Hold is met at every corner in both modes (+13.3 ps at FF,
+``u_alloc/beat_tag[0]`` to ``return_tag[0]``), and so is output setup
+(+13.2 ps at SS). Port skew passes at every corner (34.3 ps at SS,
+``return_data[974]`` at 468 ps against a mean of 502.4 ps; 59.1 ps at
+d2ef258, with the budget's buffers now beside the pin they delay), and
+the clock slew limit too (27.8 ps at TT).
+
+clocks and drc fail only on their pending rows, under which nothing fails
+any more; the rows are removed::
+
+  fail pending/port_skew/*/*/*: nothing fails under the pending row cram_top:clocks:port_skew/*/*/*: remove the row
+  fail pending/rule/*: nothing fails under the pending row cram_top:drc:rule/*: remove the row
+  note: the deck ran on 150 of the die's 750 windows; --seed draws others
+
+The V6 spacing errors of the grid's via stacks (1,496 at d2ef258) and the
+M6 bend are gone in the windows the deck ran on (its sample of 150 of 750;
+the other windows were not run). What fails or stays open:
+
+* slack: ``setup/func/SS: -0.021888 ns, rst_n to return_tag[5]$_SDFF_PN0_/D;
+  33 of 4724 endpoints miss, by 0.4645 ns in all``, all from ``rst_n`` into
+  the return register (TT +93.2 ps, FF +155.9 ps). The path
+  (``timing/func/SS/setup.rpt``): input buffer, then ``place5035``
+  (BUFx3, 129.8 ps), ``place5034`` (BUFx2, 109.3 ps), ``place5033`` (BUFx2,
+  39 loads, 182.9 ps of slew) and an AND2x2 of 135.4 ps into the D pin. The
+  port's 400 ps budget starts at a register clock arrival of 538.3 ps,
+  and the capturing leaf arrives at 455.4 ps (slow corner, with derates).
+  The ECO round's own timing read the paths met; rst_n was met by 2.2 ps
+  at d2ef258. Not separated further.
+* electrical: slew 4 pins over at SS, worst ``return_data[266]$_DFF_P_/D``
+  339.8 ps against 320 ps.
+* routing: 30 violations, 3 of them shorts between nets::
+
+    fail shorts: 3 shorts: net563 to net567 on M4 at 11.268 218.028 um,
+      gnt_sel[195] to merged_lanes[395] on V4 at 110.748 220.476 um,
+      net570 to net579 on V6 at 11.472 227.152 um
+
+  The other 27 are wires on a partition's obstruction (26) and one M5
+  spacing to one. Read against the abstracts in the database
+  (``u_replica0`` near (100.85, 11.1), ``u_alloc`` near (11.4, 216.7)):
+  the replica's M3 and M5 obstructions leave the pin-edge band open from
+  x = 100.504 um, but a 0.023 um sliver (y = 11.089 to 11.112 um) runs
+  across the band at its south end, where ``lane_data[0]`` stands, and the
+  allocator's M4 and M6 obstructions run to its west edge over its own
+  ``upd_data`` pins (M4, 0.8 um long, 0.144 um apart), so every top wire
+  on such a pin lies on the obstruction. Both come from
+  ``flow/common/abstract.tcl``, which cuts the bands out of the
+  obstructions but neither drops the slivers nor uncovers the pins; it is
+  not yet changed, and changing it rebuilds the top.
+* lvs: the 3 shorts above (17 at d2ef258); the 27 wires on obstructions
+  are not shorts in the GDS.
+
+``make flat`` on the same databases (each corner and mode in a session of
+its own)::
+
+  slow func setup WNS                                  -47.9 ps  limit >= 0  FAIL
+    setup    -47.9 ps  rst_n (port) to u_alloc/grant_select[28]$_SDFF_PN0_/D (u_alloc)
+  slow func hold WNS                                     3.2 ps  limit >= 0  pass
+  slow func clk insertion delay                        558.5 ps  limit <= 595  pass
+  slow func clk skew over all levels                    70.5 ps  limit <= 100  pass
+  fast func setup WNS                                  139.3 ps  limit >= 0  pass
+  fast func clk skew over all levels                    64.9 ps  limit <= 100  pass
+  slow shift, fast shift: FLAT PASS
+
+The skew (103.7 ps at d2ef258) and the hold miss (-0.6 ps) are gone; the
+reset's route from the spine's foot to the allocator's pin and into the
+return register is now the one miss of both flat timing and sign-off.
+Not run on this database: the spare check, ``make scan-shift`` and
+``scripts/targets.sh cram_top``.

@@ -53,4 +53,9 @@ cram_replica_route replica   sign-off  9129d4e    +37.1     0            +5.4   
 cram_alloc_route   alloc     sign-off  9129d4e    +0.0      0            +10.1        0            0       4,119.3, pins 3 apart, PASS
 cram_top_groute    top       groute    9129d4e    --        --           --           280 / 346    --      runs 19/20, new lane / both pins, 3 it.
 cram_top_route     top       groute    3224ebd    -66.1     -66.1        +10.1        240          --      rebuilt partitions; CTS WNS, 30 it.
+cram_top_groute    top       groute    f96d9a7    --        --           --           373 / 886    --      runs 21/22, register below band / east, 3 it.
+cram_top_route     top       route     f96d9a7    --        --           --           240          33 rt   rebuilt partitions, 10 DRT iterations
+cram_top_route     top       sign-off  f96d9a7    -21.9     -464.5       +13.3        240          30 rt   ECO of f96d9a7; rst_n; LVS 3, IR 1.86%
+cram_top_route     top       flat      f96d9a7    -47.9     --           +3.3         --           --      skew 70.5 ps SS, insertion 558.5
+b0_layout          alloc B0  sign-off  f96d9a7    -3.1      -5.8         +10.0        --           0       4,119.3, rebuilt A0, tap on QN
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================

@@ -15,18 +15,18 @@ cram_alloc,timed_endpoints,15248
 cram_alloc,wire_length_um,240096
 cram_alloc_b0,bench_latency_cycles,6
 cram_alloc_b0,bench_return_bytes_per_cycle,128
-cram_alloc_b0,cell_area_um2,4103.45
+cram_alloc_b0,cell_area_um2,4119.27
 cram_alloc_b0,core_area_um2,7234.8
 cram_alloc_b0,die_area_um2,7614
 cram_alloc_b0,excepted_endpoints,0
 cram_alloc_b0,exceptions,2
-cram_alloc_b0,hold_slack_ns,0.007836
+cram_alloc_b0,hold_slack_ns,0.009951
 cram_alloc_b0,period_ns,1
-cram_alloc_b0,power_mw,19.5465
-cram_alloc_b0,setup_slack_ns,0.002328
+cram_alloc_b0,power_mw,19.515
+cram_alloc_b0,setup_slack_ns,-0.003057
 cram_alloc_b0,synth_cells,25947
 cram_alloc_b0,timed_endpoints,15262
-cram_alloc_b0,wire_length_um,241328
+cram_alloc_b0,wire_length_um,240559
 cram_replica,bench_latency_cycles,6
 cram_replica,bench_return_bytes_per_cycle,128
 cram_replica,cell_area_um2,1679.08
@@ -43,16 +43,16 @@ cram_replica,timed_endpoints,8950
 cram_replica,wire_length_um,108058
 cram_top,bench_latency_cycles,6
 cram_top,bench_return_bytes_per_cycle,128
-cram_top,cell_area_um2,1440.15
+cram_top,cell_area_um2,1517.82
 cram_top,core_area_um2,72251.1
 cram_top,die_area_um2,73422
 cram_top,excepted_endpoints,437
 cram_top,exceptions,11
-cram_top,hold_slack_ns,0.007022
+cram_top,hold_slack_ns,0.013339
 cram_top,max_delays_ns,13
 cram_top,period_ns,1
-cram_top,power_mw,74.7842
-cram_top,setup_slack_ns,0.00224
+cram_top,power_mw,74.4325
+cram_top,setup_slack_ns,-0.021888
 cram_top,synth_cells,6022
 cram_top,timed_endpoints,11824
-cram_top,wire_length_um,677781
+cram_top,wire_length_um,695848

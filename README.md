@@ -11,9 +11,10 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![cram_top routed](runs/img/cram_top_final.png)
 
-The picture is the top's final database after its ECO round, rebuilt with
-the flow of commit d2ef258 (`runs/cram_top_route.rst`, sign-off of the ECO
-round at d2ef258): the four replicas around the spine, the allocator at
+The picture is the top's final database after its ECO round, rebuilt on
+the rebuilt partitions with the flow of commit f96d9a7
+(`runs/cram_top_route.rst`, detailed route, ECO round, sign-off and flat
+timing): the four replicas around the spine, the allocator at
 the north-west, the lane merge in the spine in columns at its bits'
 heights, the return register in its fence in the return region, and the
 ring node at the spine's foot.
@@ -26,17 +27,13 @@ runs on their rebuilds with the flow of commit 9129d4e (lane pins on two
 of every three M4 tracks, the allocator's pins three tracks apart and its
 650 ps reset budget), which end in SIGNOFF PASS for `cram_replica` and
 `cram_alloc`. The top's layout
-figures marked "first pass" come from commits 0cfdbf3, 10e8d56 and c502578;
-this pass's top was built on the partitions' routed views, last inside
-make with the flow of commit d2ef258 (placement hook: return register
-clear of the allocator's east pin band) and the ECO script of f884c24,
-through its ECO round, and read by a whole sign-off run and `make flat`
-(figures "d2ef258" below), on the partitions as signed off at f884c24.
-The flow since then changes the partitions' pins, the allocator's reset
-budget, the top's grid vias, clock budget placement and ECO margins. The
-top's rebuild on the rebuilt partitions with that flow (3224ebd) ended its
-global route at 240 overflow and was in detailed routing at this commit;
-nothing later than its global route is recorded. Function
+figures marked "first pass" come from commits 0cfdbf3, 10e8d56 and c502578,
+those marked "d2ef258" from the top built at that commit on the partitions
+as signed off at f884c24. The current top ("rebuild" below) was built
+inside make on the rebuilt partitions with the flow of commit f96d9a7,
+through its ECO round, and read by a whole sign-off run and `make flat`;
+the flow of this commit builds the same top (later commits change the B0
+stage, records and the top's typical view, which no stage reads). Function
 figures come from the partitions' whole sign-off runs, which run the bench
 at the top with each partition in place. Every figure that rests on the
 SRAM's typical-only view is an estimate. The top is not signed off.
@@ -50,17 +47,17 @@ SRAM's typical-only view is an estimate. The top is not signed off.
 | size | about 109,000 cells (estimate) | about 93,200 (replica 12,833 x 4 placed, allocator 28,981, top 12,582 in the first pass) | `doc/plan.rst`, Cell counts; sign-off figures |
 | cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | `runs/cram_replica_route.rst`, rebuild with the a4ed606 lane pins |
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.001 ps (at `rst_n`, 650 ps budget), hold +10.1 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild with the a4ed606 pins |
-| cram_alloc B0, whole sign-off | SIGNOFF PASS | on the A0 allocator signed off at f884c24: PASS, 28 checks: setup +2.3 ps, hold +7.8 ps, frozen against A0; GDS XOR: no front-end difference; not yet run on the rebuilt allocator | `runs/b0_layout.rst`, run 4 |
-| cram_top, whole sign-off | SIGNOFF PASS | d2ef258 after its ECO round: SIGNOFF FAIL, 23 checks pass (setup +2.2 ps, hold +7.0 ps, IR, crossings, constrained, equivalence, gate simulation); fail: routing, LVS (17 router shorts), DRC (V6 spacing 1,496 in the grid's via stacks, one M6 bend), port skew 59.1 ps at one spare flip-flop, slew 324.1 ps at one pin | `runs/cram_top_route.rst`, sign-off of the ECO round at d2ef258 |
-| cram_top global route | no overflow | rebuild on the rebuilt partitions (flow of 3224ebd): 240 after 30 iterations, 134 of it on M6 above `u_replica3`'s north edge, 102 in the return region, 21 at `u_replica3`'s spine edge; d2ef258: 257 (220 at the allocator's old dense east pins); 79bd969: 673 | `runs/cram_top_route.rst`; `runs/cram_top_groute.rst`, runs 16-20 |
-| routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top at d2ef258 after its ECO round: 107 router violations at the replicas' lane pins (116 after its route stage, 128 at 14afce2, 206 at 79bd969), LVS 17 shorts, DRC V6.S.1-2-3 1,496 and M6.AUX.3 1 | route records |
+| cram_alloc B0, whole sign-off | SIGNOFF PASS | on the rebuilt allocator, first layout: SIGNOFF FAIL, 27 checks pass, setup -3.1 ps at `remaining[27]` (the patch's inverter on `stage_two[1]`'s QN net, where A0 has 0.9 ps), hold +10.0 ps, GDS XOR: no front-end difference; the patch now taps the buffered copy with the most slack, and that layout had not finished at this commit; on the allocator of f884c24: PASS (setup +2.3 ps) | `runs/b0_layout.rst`, run 5 |
+| cram_top, whole sign-off | SIGNOFF PASS | rebuild after its ECO round: SIGNOFF FAIL, 23 checks pass (hold +13.3 ps, output setup +13.2 ps, port skew 34.3 ps, IR, crossings, constrained, equivalence, gate simulation, levels); fail or open: setup -21.9 ps at SS from `rst_n` into the return register (33 endpoints), slew 339.8 ps at 4 pins, routing 30 violations, LVS 3 shorts; DRC clean in the deck's 150 sampled windows; d2ef258: 23 pass, setup +2.2 ps | `runs/cram_top_route.rst`, detailed route, ECO round, sign-off and flat timing |
+| cram_top global route | no overflow | rebuild: 240 after 30 iterations, 134 of it on M6 above `u_replica3`'s north edge, 102 in the return region, both at the allocator's east pin band (370 of its 410 east pins in 40 of its 76 um); d2ef258: 257; 79bd969: 673; moving the return register routed worse (373, 886) | `runs/cram_top_route.rst`; `runs/cram_top_groute.rst`, runs 16-22 |
+| routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top rebuild after its ECO round: 30 router violations at partition pins (the abstracts' obstructions over the allocator's west pins and slivers at the lane-pin bands' ends), 3 of them shorts, LVS 3 shorts; d2ef258: 107, LVS 17, DRC V6 1,496 | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
 | SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2%, top 0.05% placed (first pass) | `scripts/targets.sh`, placement log |
 | SRAM power at full read rate | at most 3.5 mW each | 3.25 and 3.35 mW (estimate) | `scripts/targets.sh cram_replica` |
-| static IR drop | partitions 1.0%, top 2.0% | replica 0.55%, allocator 0.73%, top 1.86% (VSS; VDD 0.96%; sign-off ir at d2ef258 after its ECO round; first pass 20.1%) | sign-off ir; `runs/cram_top_route.rst`, map `runs/img/cram_top_ir.png` |
+| static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (VSS; VDD 0.81%; sign-off ir of the rebuild after its ECO round; first pass 20.1%) | sign-off ir; `runs/cram_top_route.rst`, map `runs/img/cram_top_ir.png` |
 | spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top at d2ef258 after its ECO round (final database): reach 13.81 um, no spare input off its tie, every spare flip-flop's leaf driver and sinks within 50 um (check passes); 93 clusters, 5.36% at the clock-tree stage of 14afce2 | placement logs, `scripts/check_spares.tcl` |
-| clock insertion and skew, flat | at most 595 ps, 100 ps | d2ef258 after its ECO round: 588.7 ps, skew 103.7 ps slow (fails; the return register's leaves behind the budget's last BUFx2), 59.1 ps fast; first pass 554.7 ps, 183.9 ps | `make flat`; `runs/cram_top_route.rst` |
-| flat setup and hold, both modes | no negative slack | d2ef258 after its ECO round: setup -21.0 ps at SS from `rst_n` into the allocator, hold -0.6 ps at FF from the allocator into the return mask | `make flat` |
+| clock insertion and skew, flat | at most 595 ps, 100 ps | rebuild after its ECO round: 558.5 ps, skew 70.5 ps slow, 64.9 ps fast (pass); d2ef258: 588.7 ps, 103.7 ps; first pass 554.7 ps, 183.9 ps | `make flat`; `runs/cram_top_route.rst` |
+| flat setup and hold, both modes | no negative slack | rebuild after its ECO round: setup -47.9 ps at SS in func from `rst_n` into `u_alloc/grant_select[28]`; hold +3.2 ps; shift mode and the fast corner pass; d2ef258: setup -21.0 ps, hold -0.6 ps | `make flat` |
 | scan | every flip-flop on a chain of at most 200, shift through every chain | first pass: 74 chains, 11,436 flip-flops, all shift | `runs/scan_shift.rst` |
 
 ## What is closed and what is open
@@ -85,26 +82,26 @@ constrained and crossings checks called for; B0 changes no file of `rtl/`.
 
 Open, with figures and causes in `signoff/pending` and the run records:
 
-- the top on this pass's routed views. A whole sign-off of the rebuild at
-  d2ef258 after its ECO round passes 23 checks, setup and hold among them,
-  and fails on four causes, each with a fix in the flow of this commit
-  that needs the top rebuilt: the router violations, LVS shorts and one
-  DRC bend at the replicas' lane pins (the pins stood on every M4 track,
-  so the facing lanes took the spine's M4 whole; now two of every three
-  tracks), 1,496 V6 spacing errors in the top grid's via stacks (cut
-  pitch now 0.08 um), a spare flip-flop's port skew (clock budget buffers
-  now beside the pin they delay) and one slew pin (ECO margin 20%). The
-  top's rebuild on the rebuilt partitions ended its global route at 240
-  overflow (257 at d2ef258), now mostly on M6 above `u_replica3`'s north
-  edge, where merged lane bits turn toward the return register and the
-  east buses come down; its detailed route, ECO round and sign-off had
-  not finished at this commit;
-- flat timing (`make flat`) at d2ef258: clock skew 103.7 ps at SS, setup
-  -21.0 ps from `rst_n` into the allocator and hold -0.6 ps at FF; the
-  clock budget's buffer placement, the allocator's 650 ps reset budget
-  and the top's 20 ps ECO hold margin address them, not yet rebuilt;
-- B0: the metal-only patch on the rebuilt allocator (B0 ended in SIGNOFF
-  PASS on the allocator of f884c24), the top in B0, the hand-off set and
+- the top, rebuilt on the rebuilt partitions and through its ECO round: a
+  whole sign-off passes 23 checks (hold, output setup, port skew, IR,
+  crossings, equivalence and gate simulation among them; the grid's V6
+  spacing and the spare's port skew of d2ef258 are gone) and fails on
+  setup from `rst_n` into the return register (-21.9 ps at SS), slew at 4
+  return-register inputs (339.8 ps), 30 router violations at partition
+  pins with 3 LVS shorts, and its global route's 240 overflow. The router
+  violations come from the partitions' abstracts (obstructions over the
+  allocator's own west pins, and slivers across the ends of the lane-pin
+  bands), and the overflow from the allocator's east pins standing in 40
+  of its 76 um; neither is changed yet: the first needs new partition
+  views, the second an allocator rebuild, and both the top rebuilt;
+- flat timing (`make flat`) of that top: setup -47.9 ps at SS from `rst_n`
+  into the allocator; clock skew (70.5 ps), insertion (558.5 ps), hold and
+  the shift mode pass. The reset's route from the spine's foot is the one
+  timing miss of both flat timing and the top's sign-off;
+- B0: the metal-only patch on the rebuilt allocator (its first layout
+  missed setup by 3.1 ps; the layout with the new tap had not finished at
+  this commit), the top in B0 (`make b0-top`, `signoff/cram_top_b0.toml`,
+  not yet run), the hand-off sets (`make handoff`, not yet run) and
   release 1.0;
 - the architecture changes of this pass (interleaved slots, pin bands,
   clock budget, reset pin at the spine's foot, narrow M7 straps, M7 out of
@@ -118,10 +115,10 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It passed on a clean checkout of commit ee19d11 with an empty HOME (18
-checks passed, none failed, under 20 minutes), as it did on f48043b,
-cc18511, 413360b, 6d5add8 and a3dc06d; the later commits change run
-records, the review table and the README only.
+It passed on a clean checkout of commit adc7130 with an empty HOME (18
+checks passed, none failed, about 14 minutes), as it did on ee19d11,
+f48043b, cc18511, 413360b, 6d5add8 and a3dc06d; the later commits change
+run records, `signoff/pending` and the README only.
 It runs `signoff run
 signoff/cram_top.toml --only lock,design,bench,coverage,mutants`,
 the four-state Icarus run, the proof of the constant lane selects, the flow
@@ -137,11 +134,12 @@ Other targets, outside CI:
 | `make route` | every level to GDS, partitions first, each with its ECO stage and views |
 | `make signoff` | `make route`, then `signoff run` on every level and the project's own checks |
 | `make own-checks` | scan shift simulation, utilization, Vt mix, spares and SRAM power, four-state run, flat timing |
-| `make handoff` | GDS, LEF and Liberty of the top, and each level's netlist, SPEF and SDC, in `build/handoff` |
+| `make handoff` | the hand-off sets of A0 and B0 in `build/handoff/a0` and `b0` (`scripts/handoff.sh`): each level's routed database, GDS, netlist, SPEF and SDC, the top's LEF and Liberty of each corner, the sign-off reports, the spare maps and B0's GDS XOR; not yet run |
 | `make model` | the Murphi models |
 | `make place`, `make bench`, `make four-state` | placement of every level, the bench alone, the four-state run |
 | `make constant-selects` | the induction proof that the allocator never asserts the selects that the top ties low |
 | `make b0-src`, `make b0-bench`, `make b0-function` | revision B0: the sources copied to `build/b0/src` and patched from `eco/b0`, its bench, and its function sign-off (`signoff/cram_alloc_b0.toml`) |
+| `make b0-synth`, `make b0-layout`, `make b0-views`, `make b0-top` | B0's netlist for equivalence, its metal-only layout on A0's allocator, the B0 allocator's views, and the top streamed with it (`signoff/cram_top_b0.toml`; not yet run) |
 
 Flow stages of one level: `make -f flow/flow.mk LEVEL=cram_replica route`
 (stages synth, floorplan, place, cts, route, final, eco; each reruns only
