@@ -825,5 +825,14 @@ its own)::
 The skew (103.7 ps at d2ef258) and the hold miss (-0.6 ps) are gone; the
 reset's route from the spine's foot to the allocator's pin and into the
 return register is now the one miss of both flat timing and sign-off.
-Not run on this database: the spare check, ``make scan-shift`` and
-``scripts/targets.sh cram_top``.
+The project's own checks on the same databases:
+
+* ``scripts/targets.sh cram_top``: PASS. Spares: 93 clusters, 74.6 um2 of
+  1,518 um2 of cells (4.92%), no spare input off its tie, reach 13.69 um
+  at the farthest point (limit 15 um), every spare flip-flop on a local
+  leaf (driver and sinks within 50 um). Vt mix: LVT 90.1%, RVT 9.7%, SLVT
+  0.2% of 11,987 cells; the RVT cells were not traced to the step that
+  made them.
+* ``make scan-shift`` on the routed netlists of every level: SCAN PASS,
+  74 chains, 11,412 flip-flops at the top with its partitions (369 spare
+  flip-flops among them), every one on a chain, 24 lockup latches.

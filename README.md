@@ -52,13 +52,13 @@ SRAM's typical-only view is an estimate. The top is not signed off.
 | cram_top global route | no overflow | rebuild: 240 after 30 iterations, 134 of it on M6 above `u_replica3`'s north edge, 102 in the return region, both at the allocator's east pin band (370 of its 410 east pins in 40 of its 76 um); d2ef258: 257; 79bd969: 673; moving the return register routed worse (373, 886) | `runs/cram_top_route.rst`; `runs/cram_top_groute.rst`, runs 16-22 |
 | routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top rebuild after its ECO round: 30 router violations at partition pins (the abstracts' obstructions over the allocator's west pins and slivers at the lane-pin bands' ends), 3 of them shorts, LVS 3 shorts; d2ef258: 107, LVS 17, DRC V6 1,496 | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
-| SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2%, top 0.05% placed (first pass) | `scripts/targets.sh`, placement log |
+| SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2% (first pass, placed); top rebuild 0.2% of 11,987 cells (final database) | `scripts/targets.sh` |
 | SRAM power at full read rate | at most 3.5 mW each | 3.25 and 3.35 mW (estimate) | `scripts/targets.sh cram_replica` |
 | static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (VSS; VDD 0.81%; sign-off ir of the rebuild after its ECO round; first pass 20.1%) | sign-off ir; `runs/cram_top_route.rst`, map `runs/img/cram_top_ir.png` |
-| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top at d2ef258 after its ECO round (final database): reach 13.81 um, no spare input off its tie, every spare flip-flop's leaf driver and sinks within 50 um (check passes); 93 clusters, 5.36% at the clock-tree stage of 14afce2 | placement logs, `scripts/check_spares.tcl` |
+| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top rebuild after its ECO round (final database): 93 clusters, 4.92%, reach 13.69 um, no spare input off its tie, every spare flip-flop on a local leaf (check passes) | placement logs, `scripts/targets.sh cram_top` |
 | clock insertion and skew, flat | at most 595 ps, 100 ps | rebuild after its ECO round: 558.5 ps, skew 70.5 ps slow, 64.9 ps fast (pass); d2ef258: 588.7 ps, 103.7 ps; first pass 554.7 ps, 183.9 ps | `make flat`; `runs/cram_top_route.rst` |
 | flat setup and hold, both modes | no negative slack | rebuild after its ECO round: setup -47.9 ps at SS in func from `rst_n` into `u_alloc/grant_select[28]`; hold +3.2 ps; shift mode and the fast corner pass; d2ef258: setup -21.0 ps, hold -0.6 ps | `make flat` |
-| scan | every flip-flop on a chain of at most 200, shift through every chain | first pass: 74 chains, 11,436 flip-flops, all shift | `runs/scan_shift.rst` |
+| scan | every flip-flop on a chain of at most 200, shift through every chain | routed netlists of the top rebuild and its partitions: 74 chains, 11,412 flip-flops (369 spares), all shift | `make scan-shift`; `runs/cram_top_route.rst` |
 
 ## What is closed and what is open
 
