@@ -831,8 +831,14 @@ The project's own checks on the same databases:
   1,518 um2 of cells (4.92%), no spare input off its tie, reach 13.69 um
   at the farthest point (limit 15 um), every spare flip-flop on a local
   leaf (driver and sinks within 50 um). Vt mix: LVT 90.1%, RVT 9.7%, SLVT
-  0.2% of 11,987 cells; the RVT cells were not traced to the step that
-  made them.
+  0.2% of 11,987 cells. The RVT cells are the ECO round's (none in
+  ``6_pre_eco.odb``): ``BUFx4f_ASAP7_75t_R`` 343 and ``BUFx3_ASAP7_75t_R``
+  150 from its slew repair, ``HB4xp67_ASAP7_75t_R`` 522 on hold buffers,
+  and its filler decaps. ``flow/common/eco.tcl`` loads the design without
+  ``set_dont_use``, so its repairs ignore the flow's dont-use list (RVT,
+  ``*xp*`` and the rest), which every other stage applies. A weakness of
+  the ECO stage at every level, found here and not yet fixed: the fix
+  changes the ECO stage's stamp of every level.
 * ``make scan-shift`` on the routed netlists of every level: SCAN PASS,
   74 chains, 11,412 flip-flops at the top with its partitions (369 spare
   flip-flops among them), every one on a chain, 24 lockup latches.

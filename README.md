@@ -103,6 +103,10 @@ Open, with figures and causes in `signoff/pending` and the run records:
   this commit), the top in B0 (`make b0-top`, `signoff/cram_top_b0.toml`,
   not yet run), the hand-off sets (`make handoff`, not yet run) and
   release 1.0;
+- the ECO stage (`flow/common/eco.tcl`) does not apply the flow's
+  dont-use list, so its repairs use RVT and `*xp*` cells (1,015 in the
+  top's round, not counting fillers); found this session, not fixed, since
+  the fix reruns every level's ECO round;
 - the architecture changes of this pass (interleaved slots, pin bands,
   clock budget, reset pin at the spine's foot, narrow M7 straps, M7 out of
   the router's transition-layer halving) have not had an outside review.
