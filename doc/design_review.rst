@@ -81,9 +81,11 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
      - Scan shift simulation (``scripts/scan_shift.sh``, ``runs/scan_shift.rst``),
        which counts the spare flip-flops on every chain: A0 routed
        netlists of every level (393 spares on chains at the top, with
-       both partitions). B0 takes four spare flip-flops of the allocator
-       as pass counts (``runs/b0_function.rst``); its scan shift run waits
-       for the B0 netlist.
+       both partitions). B0 takes spare flip-flops of the allocator as
+       pass counts (``runs/b0_function.rst``); the scan shift run of the
+       B0 allocator's routed netlist (run 5 of ``runs/b0_layout.rst``)
+       passes with all 3,471 flip-flops on chains, its 108 spares among
+       them.
    * - R6
      - A request with ``req_mask`` zero finds no leader, needs no pass and
        returns no beat, so its tag never comes back.

@@ -512,7 +512,36 @@ again in metal and runs the router once more, at most three times
 
   [WARNING FLW-0979] Route: matrix\[190\]$_DFFE_PP_/D had no access point (attempt 1); 5 nets of its cell routed afresh: clknet_leaf_89_clk, _02381_, _03544_, net5589, _01875_.
 
-One of the five is a clock leaf net: its wire is routed again, its cells
-and sinks stay as in A0. That start's result follows below when it has
-run; the top in B0 (``make b0-top``, ``signoff/cram_top_b0.toml``) has
-not run.
+One of the five is a clock leaf net: its wire was routed again, its cells
+and sinks stay as in A0. That start ended with 7 router violations (five
+M2 spacings of the clock root net ``clknet_0_clk``, whose non-default rule
+the router holds, and two shorts, one on ``b0_step_x_n_1``)::
+
+  [INFO FLW-0969] B0: 33 spare cells used, 59 nets changed.
+  [INFO DRT-0199]   Number of violations = 216.   (after the retry; then 19, 28, and 7 in each of the last eleven)
+  [INFO FLW-0971] B0: 64714 cells, every master and place as in A0.
+
+Its GDS XOR against A0: ``gds_xor: PASS no front-end layer differs (36
+layers compared in 182 s)``. Its scan shift (``scripts/scan_shift.sh
+cram_alloc build/b0/layout/results/asap7/cram_alloc/b0/6_final.v
+build/scan_shift/cram_alloc_b0``): SCAN PASS, 3,471 flip-flops on chains,
+108 spare flip-flops among them. Whole sign-off (``signoff run
+signoff/cram_alloc_b0.toml -j 6 --out build/signoff/cram_alloc_b0``,
+without ``--record``): routing, LVS, frozen, equiv, electrical, clocks,
+bench, coverage and gatesim pass (sign-off's routing check passes where
+the router's own report keeps 7), and slack fails by less than a
+picosecond::
+
+  fail setup/func/SS: -0.000446 ns (at least 0), rst_n to grant_select[91]$_SDFF_PN0_/D; 1 of 6837 endpoints miss, by 0.000446 ns in all
+
+The tap's path (``remaining[27]``) is met now. A0 meets this reset path by
+0.0009 ps. In B0 the capture is the same to the femtosecond (required
+1.1247 ns); the data arrives 0.5 ps later, all of it in the port's start,
+since the register clock that the 650 ps budget counts from is now
+``matrix[904]`` at 210.6 ps (``clkbuf_leaf_68_clk``), 0.4 ps after A0's
+latest. Which rerouted wire moved that arrival was not separated. The
+retry now routes the pin's cell's signal nets first and its clock net only
+when the same pin fails again (``flow/common/route_retry.tcl``), so that
+the clock wires stay as in A0 where the router allows; a third start with
+it was running at the end of this record. The top in B0 (``make b0-top``,
+``signoff/cram_top_b0.toml``) has not run.

@@ -58,4 +58,5 @@ cram_top_route     top       route     f96d9a7    --        --           --     
 cram_top_route     top       sign-off  f96d9a7    -21.9     -464.5       +13.3        240          30 rt   ECO of f96d9a7; rst_n; LVS 3, IR 1.86%
 cram_top_route     top       flat      f96d9a7    -47.9     --           +3.3         --           --      skew 70.5 ps SS, insertion 558.5
 b0_layout          alloc B0  sign-off  f96d9a7    -3.1      -5.8         +10.0        --           0       4,119.3, rebuilt A0, tap on QN
+b0_layout          alloc B0  sign-off  adc7130    -0.4      -0.4         +9.9         --           7 rt    4,119.3, tap on buffered copy, retry
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================

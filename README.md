@@ -47,7 +47,7 @@ SRAM's typical-only view is an estimate. The top is not signed off.
 | size | about 109,000 cells (estimate) | about 93,200 (replica 12,833 x 4 placed, allocator 28,981, top 12,582 in the first pass) | `doc/plan.rst`, Cell counts; sign-off figures |
 | cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | `runs/cram_replica_route.rst`, rebuild with the a4ed606 lane pins |
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.001 ps (at `rst_n`, 650 ps budget), hold +10.1 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild with the a4ed606 pins |
-| cram_alloc B0, whole sign-off | SIGNOFF PASS | on the rebuilt allocator, first layout: SIGNOFF FAIL, 27 checks pass, setup -3.1 ps at `remaining[27]` (the patch's inverter on `stage_two[1]`'s QN net, where A0 has 0.9 ps), hold +10.0 ps, GDS XOR: no front-end difference; the patch now taps the buffered copy with the most slack, and that layout had not finished at this commit; on the allocator of f884c24: PASS (setup +2.3 ps) | `runs/b0_layout.rst`, run 5 |
+| cram_alloc B0, whole sign-off | SIGNOFF PASS | on the rebuilt allocator: SIGNOFF FAIL, 28 checks pass (frozen, equiv, routing, LVS, DRC, bench, gatesim; hold +9.9 ps; GDS XOR: no front-end difference; scan shift passes), setup -0.45 ps at SS from `rst_n` into `grant_select[91]`, which A0 meets by 0.001 ps; a first layout with the tap on `stage_two[1]`'s QN missed by 3.1 ps; on the allocator of f884c24: PASS (setup +2.3 ps) | `runs/b0_layout.rst`, run 5 |
 | cram_top, whole sign-off | SIGNOFF PASS | rebuild after its ECO round: SIGNOFF FAIL, 23 checks pass (hold +13.3 ps, output setup +13.2 ps, port skew 34.3 ps, IR, crossings, constrained, equivalence, gate simulation, levels); fail or open: setup -21.9 ps at SS from `rst_n` into the return register (33 endpoints), slew 339.8 ps at 4 pins, routing 30 violations, LVS 3 shorts; DRC clean in the deck's 150 sampled windows; d2ef258: 23 pass, setup +2.2 ps | `runs/cram_top_route.rst`, detailed route, ECO round, sign-off and flat timing |
 | cram_top global route | no overflow | rebuild: 240 after 30 iterations, 134 of it on M6 above `u_replica3`'s north edge, 102 in the return region, both at the allocator's east pin band (370 of its 410 east pins in 40 of its 76 um); d2ef258: 257; 79bd969: 673; moving the return register routed worse (373, 886) | `runs/cram_top_route.rst`; `runs/cram_top_groute.rst`, runs 16-22 |
 | routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top rebuild after its ECO round: 30 router violations at partition pins (the abstracts' obstructions over the allocator's west pins and slivers at the lane-pin bands' ends), 3 of them shorts, LVS 3 shorts; d2ef258: 107, LVS 17, DRC V6 1,496 | route records |
@@ -98,9 +98,10 @@ Open, with figures and causes in `signoff/pending` and the run records:
   into the allocator; clock skew (70.5 ps), insertion (558.5 ps), hold and
   the shift mode pass. The reset's route from the spine's foot is the one
   timing miss of both flat timing and the top's sign-off;
-- B0: the metal-only patch on the rebuilt allocator (its first layout
-  missed setup by 3.1 ps; the layout with the new tap had not finished at
-  this commit), the top in B0 (`make b0-top`, `signoff/cram_top_b0.toml`,
+- B0: the metal-only patch on the rebuilt allocator misses setup by
+  0.45 ps at the reset path that A0 meets by 0.001 ps (every other check
+  passes; a layout whose router retry keeps the clock wires was running
+  at the end of the session), the top in B0 (`make b0-top`, `signoff/cram_top_b0.toml`,
   not yet run), the hand-off sets (`make handoff`, not yet run) and
   release 1.0;
 - the ECO stage (`flow/common/eco.tcl`) does not apply the flow's
