@@ -123,7 +123,9 @@ The test command, which continuous integration runs on a clean checkout:
 It passed on a clean checkout of commit adc7130 with an empty HOME (18
 checks passed, none failed, about 14 minutes), as it did on ee19d11,
 f48043b, cc18511, 413360b, 6d5add8 and a3dc06d; the later commits change
-run records, `signoff/pending` and the README only.
+run records, the review table, `signoff/pending`, the README and the B0
+stage's router retry (`flow/common/route_retry.tcl`), none of which CI
+runs.
 It runs `signoff run
 signoff/cram_top.toml --only lock,design,bench,coverage,mutants`,
 the four-state Icarus run, the proof of the constant lane selects, the flow
