@@ -194,22 +194,27 @@ same targets.
 Figures at hand-off
 -------------------
 
-The figures come from the runs named in ``runs/runs.rst``; the rest are not
-measured yet.
+The figures come from the runs named in ``runs/runs.rst``: the top rebuilt
+on the partitions with the flow of f96d9a7, through its ECO round, read by
+its whole sign-off and by flat timing. That top is not signed off
+(``README.md`` lists what fails), so these are the figures of the current
+layout, not of a released one.
 
 ================================ ================= ===================
 figure                           target            measured
 ================================ ================= ===================
-clock insertion delay            at most 595 ps    554.7 ps, first pass
-clock skew over the partitions   at most 100 ps    183.9 ps, first pass;
-                                                   the clock budget is
-                                                   not yet measured
-static drop per rail             at most 3%        not measured on
-                                                   this floorplan
+clock insertion delay            at most 595 ps    558.5 ps at SS,
+                                                   374.3 ps at FF, flat
+clock skew over the partitions   at most 100 ps    70.5 ps at SS,
+                                                   64.9 ps at FF, flat
+static drop per rail             at most 3%        top 1.86% (VSS),
+                                                   0.81% (VDD);
+                                                   replica 0.48%,
+                                                   allocator 0.72%, each
+                                                   from its own pins
 SRAM power, each                 at most 3.5 mW    3.25 and 3.35 mW,
                                                    estimate
 return bytes per cycle           at least 128      128, RTL workload run
 first-beat latency               at most 10 cycles 6, RTL workload run
-footprint                        247.21 x 297.0    placed in a trial,
-                                                   not routed
+footprint                        247.21 x 297.0    routed
 ================================ ================= ===================
