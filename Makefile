@@ -8,7 +8,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 CI_ALLOC = build/ci_alloc/results/asap7/cram_alloc/base
 FAKERAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: ci ci-jobs function bench four-state constant-selects ci-alloc ci-netlists early early-cram_alloc early-cram_replica early-cram_top model place route signoff handoff own-checks scan-shift targets flat
+.PHONY: ci ci-jobs function bench four-state constant-selects abstract-check ci-alloc ci-netlists early early-cram_alloc early-cram_replica early-cram_top model place route signoff handoff own-checks scan-shift targets flat
 
 # continuous integration: function checks, the allocator through global
 # placement and the two other netlists side by side, then the early checks
@@ -16,7 +16,7 @@ ci:
 	$(MAKE) --no-print-directory -j 4 ci-jobs
 	$(MAKE) --no-print-directory early
 
-ci-jobs: function four-state ci-alloc ci-netlists constant-selects
+ci-jobs: function four-state ci-alloc ci-netlists constant-selects abstract-check
 
 function:
 	$(SIGNOFF) run signoff/cram_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
@@ -26,6 +26,10 @@ bench:
 
 four-state:
 	scripts/four_state.sh build/four_state
+
+# the abstract's pin check fails on a pin under an obstruction
+abstract-check:
+	scripts/test_check_abstract.sh build/abstract_check
 
 # the allocator never asserts the lane selects that the top ties low
 constant-selects:

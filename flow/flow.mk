@@ -40,7 +40,9 @@ ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) SKIP_REPORT_METRICS=1 VERILOG_FILES="$(RTL_FILES)"
 
-# abstract views of the partitions, which the top reads
+# abstract views of the partitions, which the top reads; their pins are
+# checked against the obstructions of the platform's technology LEF rules
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 PARTITIONS := cram_alloc cram_replica
 GROUTE_ITERATIONS ?= 3
 # The top reads them from build/PARTITION unless REPLICA_VIEWS or
@@ -139,7 +141,24 @@ eco: final
 	@$(call stage,eco,$(RESULTS)/6_final.odb,$(ECO_INPUTS),routing|eco,\
 	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' run RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=7_eco > /dev/null && \
 	  grep -h "FLW-0980\|RSZ-00\|^worst slack\|DRT-0199" $(LOGS)/7_eco.log | tail -6 && \
-	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' do-6_report do-gds)
+	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' do-6_report && \
+	  $(eco_later_rounds) && \
+	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' do-gds)
+
+# ECO rounds after the first (the level's ECO_ROUNDS, 2 unless set): each
+# starts from the previous round's extracted result (6_ecoN) and stops the
+# loop when that result has nothing to repair (eco_round_N.skipped)
+ECO_ROUNDS := $(or $(shell sed -n 's/^export ECO_ROUNDS *= *//p' $(CONFIG)),2)
+eco_later_rounds = ( round=2; while [ $$round -le $(ECO_ROUNDS) ]; do \
+	  for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(RESULTS)/6_eco$$((round - 1)).$$ext || exit 1; done; \
+	  rm -f $(RESULTS)/eco_round_$$round.skipped; \
+	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' run RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$round \
+	    ECO_ROUND=$$round ECO_INPUT=6_eco$$((round - 1)) > /dev/null || exit 1; \
+	  grep -h "FLW-097[45]\|FLW-0980\|^worst slack\|DRT-0199" $(LOGS)/7_eco_$$round.log | tail -6; \
+	  if [ -f $(RESULTS)/eco_round_$$round.skipped ]; then break; fi; \
+	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' do-6_report || exit 1; \
+	  round=$$((round + 1)); \
+	done )
 
 # abstract views for the top from the newest database, in build/LEVEL: the
 # LEF, then the Liberty of each corner in an OpenROAD session of its own
@@ -153,6 +172,8 @@ abstract:
 	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$$latest ABSTRACT_DIR=$(WORK) > /dev/null || exit 1; \
 	  grep -h "^abstract" $(LOGS)/abstract_$$corner.log; \
 	done; \
+	python3 $(ROOT)/scripts/check_abstract.py $(WORK)/$(LEVEL).lef $(TECH_LEF) > $(LOGS)/check_abstract.log; \
+	status=$$?; tail -1 $(LOGS)/check_abstract.log; test $$status = 0 || exit 1; \
 	if [ "$$latest" = "$(RESULTS)/6_final.odb" ]; then \
 	  cp $(RESULTS)/6_final.gds $(WORK)/$(LEVEL).gds && echo "abstract $(WORK)/$(LEVEL).gds"; \
 	else \

@@ -1,13 +1,43 @@
 # Hold repair on the routed database. Repair adds delay cells on the
 # failing paths; only the nets whose pins changed are routed again.
+# ECO_INPUT names the database, constraints and parasitics that the round
+# starts from: 6_pre_eco (the final stage's) in the first round, the first
+# round's extracted result in a second (flow.mk, ECO_ROUNDS).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_pre_eco"}]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_pre_eco.odb 6_pre_eco.sdc
+load_design $eco_input.odb $eco_input.sdc
+# The flow's own stages apply the dont-use list after loading (the stock
+# place, clock tree and route scripts); without it here, the top's round
+# repaired with 1,015 RVT and xp cells (BUFx4f_R, BUFx3_R, HB4xp67_R).
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_pre_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$eco_input.spef
 }
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+
+# A later round runs only where the earlier one's extracted result still
+# misses: the first round times the nets it changes from the global route,
+# and at the top the routed wires came out longer. Its rst_n path into
+# return_tag[5] read +64.8 ps before the round and -21.9 ps after it, from
+# 88 ps more data delay on rerouted nets (input484's net 17.8 to 26.3 fF),
+# where the round's own timing had read every endpoint met.
+if {$eco_round > 1} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  utl::info FLW 975 [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses on extracted parasitics." \
+    $eco_round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews $caps]
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+    utl::info FLW 974 "ECO round $eco_round: nothing to repair."
+    set marker [open $::env(RESULTS_DIR)/eco_round_$eco_round.skipped w]
+    close $marker
+    exit
+  }
+}
 
 # pins and places of every net before repair
 proc net_pins {} {
@@ -38,7 +68,7 @@ estimate_parasitics -global_routing
 # at SS, and hid a -4.5 ps setup miss. Nets that a repair changes are
 # estimated from the global route again, as above.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_pre_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$eco_input.spef
 }
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
@@ -236,11 +266,13 @@ foreach clock [all_clocks] {
 }
 
 # slew and capacitance, then setup, then hold, with the level's margins
-# (ECO_SLEW_MARGIN in percent, ECO_HOLD_MARGIN in ps; 10 and 10 unless set)
+# (ECO_SLEW_MARGIN in percent, ECO_HOLD_MARGIN and ECO_SETUP_MARGIN in ps;
+# 10, 10 and 5 unless set)
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -verbose
 
 # hold buffers on weak drivers broke the slew limit in the replica's first
