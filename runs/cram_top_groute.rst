@@ -478,3 +478,39 @@ found; the supply via stacks that land the M9 straps on the partitions'
 M6 pins take 1.6 um of M7 every 5.4 um of x there (306 stacks over
 ``u_replica2``), about 30% of its M7 tracks. The flow stage's route is in
 ``runs/cram_top_route.rst``.
+
+Run 23: the allocator's east pins spread over the whole edge
+-----------------------------------------------------------
+
+Before an allocator rebuild, the spread was tried on its view alone: the
+410 east pins of ``cram_alloc.lef`` (signed-off build of 9129d4e) moved, in
+the order the pin placer had given them, to even steps between y = 2.0
+and 74.5 um of the partition (on their M4 or M6 tracks), the rest of the
+view and the replica's views unchanged. The top was placed and routed
+globally with the flow of eb77c0d and three iterations on three threads,
+as runs 19 to 22 (``make -f flow/flow.mk LEVEL=cram_top WORK=... NUM_CORES=3
+REPLICA_VIEWS=build/cram_replica ALLOC_VIEWS=<trial views> place top-groute
+GROUTE_ITERATIONS=3``). Router report after three iterations::
+
+  Layer   Resource   Demand   Usage   Overflow
+  M4      727881     178419   24.51%  3
+  M5      576840     206940   35.87%  33
+  M6      647941      82267   12.70%  312
+  M7     1494723     273893   18.32%  40
+  Total                                388
+
+By area (same gcell reader and zones as runs 18 to 22)::
+
+  run                               r3 edge  return region  central ch.  other  total
+  20  new lane and allocator pins   45       170            11           120    346
+  23  east pins over the whole edge 103      78             99           114    394
+
+M6 by 10 um square: (150, 200) 80, (160, 200) 61, (140, 200) 34,
+(150, 100) 32, (160, 100) 30, (140, 220) 24. The return region clears as
+expected (170 to 78, and none left in the rows of the old pin band), but
+the demand moves to the rows just above ``u_replica3``'s north edge and
+``u_replica1``'s north edge, where the east grant and write buses turn onto
+the replicas' grant pins: the pins' spread hands the router shorter paths
+into those rows instead of the band. The total is worse, so the allocator
+was not rebuilt with spread pins; the cause that remains is the approach to
+the replicas' north-edge grant windows, not the allocator's edge.
