@@ -631,3 +631,79 @@ foreach members [top_chain_cut [top_chain_order $core_flops] 9] {
 top_stitch [lindex [top_chain_cut [top_chain_order $ring_flops] 1] 0] 73
 global_connect
 utl::info FLW 964 "Scan: [llength $core_flops] clk flip-flops in 9 chains, [llength $ring_flops] ring_clk flip-flops in one, [dict size $tails] chain tails in the south strip, 24 of them behind lockup latches."
+
+# reset trunk
+# rst_n enters at the foot of the spine and serves the ring node there, the
+# four replicas at the die centre, and the allocator and the return logic
+# 210 um further up. Left to repair, the net got two small buffers over
+# that distance (298 ps from the port to the allocator's pin at SS), and
+# flat timing missed by 47.9 ps inside the allocator and the top's own
+# sign-off by 21.9 ps at return_tag. A strong buffer at the foot, the
+# centre, halfway up and below the allocator's pin drives the trunk instead;
+# detailed placement legalizes them.
+# The port keeps its input buffer; the buffers that repair put below it go.
+set driver_net [[$block findBTerm rst_n] getNet]
+set port_loads [$driver_net getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set driver_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+set stages {foot centre upper alloc}
+foreach stage $stages {
+  dict set reset_loads $stage {}
+}
+set pending [list $driver_net]
+set repair_buffers {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [string match BUF* [$master getName]]} {
+      lappend repair_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+      continue
+    }
+    set name [$inst getName]
+    if {[string match u_ring/* $name]} {
+      dict lappend reset_loads foot $iterm
+    } elseif {[string match u_replica* $name]} {
+      dict lappend reset_loads centre $iterm
+    } else {
+      dict lappend reset_loads alloc $iterm
+    }
+  }
+}
+set west_edge [[[$block findInst u_replica0] getBBox] xMax]
+set east_edge [[[$block findInst u_replica1] getBBox] xMin]
+set spine_x [expr {($west_edge + $east_edge) / 2}]
+set port_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+lassign [[[$block findInst u_alloc] findITerm rst_n] getAvgXY] found alloc_x alloc_y
+set places [dict create \
+  foot [list [$port_box xMin] [expr {[$port_box yMax] + 3 * $dbu}]] \
+  centre [list $spine_x [expr {[[[$block findInst u_replica0] getBBox] yMax] - 2 * $dbu}]] \
+  upper [list $spine_x [expr {([[[$block findInst u_replica2] getBBox] yMin] + [[[$block findInst u_replica2] getBBox] yMax]) / 2}]] \
+  alloc [list [expr {max($alloc_x, $west_edge + 4 * $dbu)}] [expr {[[[$block findInst u_replica2] getBBox] yMax] - 3 * $dbu}]]]
+foreach stage $stages {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] reset_trunk_$stage]
+  $buffer setLocation {*}[dict get $places $stage]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block reset_trunk_$stage]
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm [dict get $reset_loads $stage] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set driver_net $net
+}
+foreach inst $repair_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+global_connect
+utl::info FLW 963 "Reset trunk: [join [lmap stage $stages {format "%s %d loads" $stage [llength [dict get $reset_loads $stage]]}] {, }]; [llength $repair_buffers] repair buffers removed."
