@@ -61,7 +61,14 @@ global_route -start_incremental
 # New and rerouted wires are timed from the global route, like the rest:
 # with only the extracted parasitics loaded, the halfway buffers' wires were
 # timed as bare pins and the allocator's scan_out[16] missed output setup.
-estimate_parasitics -global_routing
+# A later round estimates them from placement: the global routes that a
+# first round leaves behind did not reach every pin of its new nets
+# (RSZ-0074 at wire5864 in the top's second round), and few nets change.
+if {$eco_round > 1} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 # The nets that the repairs leave alone keep their extracted parasitics: the
 # global route's estimate put the allocator's net4625 (a buffer with 34
 # loads) at less than the repair's 225 ps, where the extraction gave 296 ps
@@ -91,11 +98,18 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
+  # a port that drives buffers only (hold buffers too) is left alone: after
+  # a round's repair a port can drive two, and each insert_buffer here
+  # legalizes the block and moves pins off their global routes (RSZ-0074 in
+  # a second round)
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
+  set logic 0
+  foreach load $loads {
+    if {![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+      incr logic
+    }
   }
-  if {[llength $loads] == 0} {
+  if {$logic == 0} {
     continue
   }
   regsub -all {\W+} [$bterm getName] _ name
