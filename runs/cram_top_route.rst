@@ -842,3 +842,68 @@ The project's own checks on the same databases:
 * ``make scan-shift`` on the routed netlists of every level: SCAN PASS,
   74 chains, 11,412 flip-flops at the top with its partitions (369 spare
   flip-flops among them), every one on a chain, 24 lockup latches.
+
+Causes of the rebuild's misses, fixed in the flow
+-------------------------------------------------
+
+Four changes go into the next rebuild of every level, each at the cause
+read above.
+
+Abstracts (``flow/common/abstract.tcl``). Each pin now gets an opening in
+the obstruction of its own layer: the pin with the layer's widest spacing
+around it (0.072 um on M4 to M6, since the platform's LEF sets
+``USEMINSPACING OBS OFF`` and the router keeps the wide-metal spacing from
+so wide an obstruction). The block's own shapes inside an opening stay
+obstructed at their own size, except the pin's own wire on its track.
+Pieces thinner than the layer's pitch outside the core that hold no
+shape of the block are dropped, which removes the 0.023 um ends across
+the lane-pin bands. Written from the signed-off partitions of 9129d4e::
+
+  abstract: 4 layers with pin-edge bands, 1340 pins opened, 4 layers cut, 2 slivers dropped, 11 block shapes kept in the openings, 1564 left open on their pins
+  abstract: 4 layers with pin-edge bands, 1367 pins opened, 4 layers cut, 192 slivers dropped, 83 block shapes kept in the openings, 1863 left open on their pins
+
+``scripts/check_abstract.py`` now runs in ``make abstract`` and fails on a
+pin that an obstruction of its layer covers or stands nearer to than the
+minimum spacing. On the views of 9129d4e it fails (replica 1,340 of 1,340
+pin shapes blocked, allocator 1,367 of 1,367); on the new ones it passes
+(0 blocked; 7 and 36 pins within the wide spacing of a block shape that
+stays obstructed). ``scripts/test_check_abstract.sh`` (``make ci``) shows
+it fail on a covered pin and pass on an opened one.
+
+ECO stage (``flow/common/eco.tcl``). It now applies the flow's dont-use
+list, and a second round (``ECO_ROUNDS``, two unless a level sets it)
+starts from the first round's extracted result and repairs what still
+misses there, or stops at once when nothing does. The test of the second
+round on a copy of the rebuild's final database (three threads)::
+
+  [INFO FLW-0975] ECO round 2: setup -21.3 ps, hold 13.3 ps, 4 slew and 0 capacitance misses on extracted parasitics.
+  [INFO RSZ-0038] Inserted 142 buffers in 80 nets.
+  [INFO RSZ-0094] Found 4 endpoints with setup violations.
+  [INFO RSZ-0032] Inserted 36 hold buffers.
+  [INFO FLW-0980] ECO: 282 nets with new, changed or moved pins routed again.
+
+Its first start stopped twice: 49 ports drove the first round's hold
+buffers (``HB4xp67``) and got an input buffer each, and every
+``insert_buffer`` legalized the top; with those left alone, repair stopped
+on a net of the first round whose global route reached one of its two
+pins (RSZ-0074). A later round now estimates the nets it changes from
+placement and keeps the extracted parasitics of the rest.
+
+Reset trunk (``flow/cram_top/global_place.tcl``). Repair had left ``rst_n``
+two small buffers over the 210 um from the spine's foot to the allocator's
+pin and the return logic. Four BUFx12f now stand at the foot (the ring
+node's loads), the die centre (the four replicas), halfway up, and below
+the allocator's pin (the allocator and the top's return logic), and the
+repair buffers below the port buffer go. A placement trial on the same
+views (placement parasitics, slow corner)::
+
+  figure                           before     after
+  slew at u_alloc/rst_n            165.9 ps   46.5 ps
+  arrival at u_alloc/rst_n         606.8 ps   644.6 ps
+  return_tag[5] setup slack        101.6 ps   174.2 ps
+
+The return register's path gains 72.6 ps. The allocator's pin is reached
+later in this estimate (one buffer stage more over the same wire) but
+with a quarter of the slew, which is what its input buffer's 125.9 ps in
+flat timing came from; whether flat timing meets is read after the
+rebuild.
