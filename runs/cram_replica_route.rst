@@ -387,3 +387,31 @@ wire length                     119,959 um        108,060 um
 
 Hold is met with 5.4 ps at FF, less than before: the round now repairs to
 a 5 ps margin, which its own timing met.
+
+ECO round with the dont-use list and the new abstract (f042992)
+---------------------------------------------------------------
+
+The ECO stage now applies the flow's dont-use list and runs a second round
+when the first one's extracted result still misses, so the round ran
+again on the final stage's database of the rebuild above (1,120 s, four
+threads)::
+
+  [INFO RSZ-0046] Found 5 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 5 hold buffers.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-0975] ECO round 2: setup 39.6 ps, hold 5.4 ps, 0 slew and 0 capacitance misses on extracted parasitics.
+  [INFO FLW-0974] ECO round 2: nothing to repair.
+
+The five hold buffers are now LVT ``BUFx2`` (``HB4xp67_ASAP7_75t_R``
+before), and the netlist holds no RVT or ``*xp*`` cell. The abstract,
+written by the new ``flow/common/abstract.tcl``, opens every pin on its
+own layer (``check_abstract``: 1,340 pin shapes, 0 blocked).
+
+Whole sign-off (``signoff run signoff/cram_replica.toml -j 3 --record``)::
+
+  SIGNOFF PASS cram_replica: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +37.1 ps at SS (``rst_n`` into ``even_pick[74]``), hold +5.4 ps at
+FF, port-register skew 21.7 ps at SS, IR drop 0.48% (VDD) and 0.41%
+(VSS) against 1.0%, no short, DRC clean in the deck's sample of 36 of
+100 windows.

@@ -29,7 +29,7 @@ cram_alloc_b0,timed_endpoints,15262
 cram_alloc_b0,wire_length_um,240559
 cram_replica,bench_latency_cycles,6
 cram_replica,bench_return_bytes_per_cycle,128
-cram_replica,cell_area_um2,1679.08
+cram_replica,cell_area_um2,1678.93
 cram_replica,core_area_um2,8924.68
 cram_replica,die_area_um2,9342
 cram_replica,excepted_endpoints,0
@@ -40,7 +40,7 @@ cram_replica,power_mw,10.3948
 cram_replica,setup_slack_ns,0.037057
 cram_replica,synth_cells,10254
 cram_replica,timed_endpoints,8950
-cram_replica,wire_length_um,108058
+cram_replica,wire_length_um,108057
 cram_top,bench_latency_cycles,6
 cram_top,bench_return_bytes_per_cycle,128
 cram_top,cell_area_um2,1517.82
