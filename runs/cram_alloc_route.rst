@@ -321,3 +321,33 @@ cell area                       4,103.5 um2       4,119.3 um2
 Setup now binds at ``rst_n`` with its 650 ps budget and nothing to spare;
 the grant loop, which bound before, has more. B0's metal-only patch has
 not run on this database.
+
+ECO round with the dont-use list and the new abstract (f042992)
+---------------------------------------------------------------
+
+The ECO round ran again on the final stage's database of the rebuild
+above, now with the flow's dont-use list and a second round when the
+first one's extracted result still misses (2,206 s, eight threads)::
+
+  [INFO FLW-0982] ECO: 2 input ports buffered.
+  [INFO FLW-0985] ECO: 4 port wires of over 100 um buffered halfway.
+  [INFO RSZ-0038] Inserted 9 buffers in 8 nets.
+  [INFO RSZ-0094] Found 6 endpoints with setup violations.
+  [INFO RSZ-0032] Inserted 36 hold buffers.
+  [INFO FLW-0980] ECO: 101 nets with new, changed or moved pins routed again.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-0975] ECO round 2: setup 1.0 ps, hold 9.5 ps, 0 slew and 0 capacitance misses on extracted parasitics.
+  [INFO FLW-0974] ECO round 2: nothing to repair.
+
+Detailed routing in the round went 667, 119, 81, 20, 20 and 0. The
+netlist holds no RVT or ``*xp*`` cell (36 ``HB4xp67_ASAP7_75t_R`` and 11
+RVT buffers before). The abstract opens every pin on its own layer
+(``check_abstract``: 1,367 pin shapes, 0 blocked).
+
+Whole sign-off (``signoff run signoff/cram_alloc.toml -j 3 --record``)::
+
+  SIGNOFF PASS cram_alloc: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +0.9 ps at SS (``rst_n`` into ``grant_select[28]`` under the 650 ps
+budget), output setup +37.0 ps, hold +10.0 ps at FF, port-register skew
+23.9 ps, IR drop 0.72% (VDD) and 0.67% (VSS) against 1.0%, no short.

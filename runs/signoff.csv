@@ -1,18 +1,18 @@
 name,figure,value
 cram_alloc,bench_latency_cycles,6
 cram_alloc,bench_return_bytes_per_cycle,128
-cram_alloc,cell_area_um2,4119.27
+cram_alloc,cell_area_um2,4118.72
 cram_alloc,core_area_um2,7234.8
 cram_alloc,die_area_um2,7614
 cram_alloc,excepted_endpoints,0
 cram_alloc,exceptions,2
-cram_alloc,hold_slack_ns,0.01005
+cram_alloc,hold_slack_ns,0.010044
 cram_alloc,period_ns,1
-cram_alloc,power_mw,19.5055
-cram_alloc,setup_slack_ns,1e-06
+cram_alloc,power_mw,19.5109
+cram_alloc,setup_slack_ns,0.000925
 cram_alloc,synth_cells,26256
 cram_alloc,timed_endpoints,15248
-cram_alloc,wire_length_um,240096
+cram_alloc,wire_length_um,240087
 cram_alloc_b0,bench_latency_cycles,6
 cram_alloc_b0,bench_return_bytes_per_cycle,128
 cram_alloc_b0,cell_area_um2,4119.27
