@@ -514,3 +514,30 @@ the replicas' grant pins: the pins' spread hands the router shorter paths
 into those rows instead of the band. The total is worse, so the allocator
 was not rebuilt with spread pins; the cause that remains is the approach to
 the replicas' north-edge grant windows, not the allocator's edge.
+
+Rebuild on the opened abstracts: zero overflow
+----------------------------------------------
+
+The top was rebuilt inside ``make`` (flow of f042992, twelve threads) on
+the partitions' views written by the new ``flow/common/abstract.tcl``,
+which opens every partition pin on its own layer, and with the reset trunk
+(``runs/cram_top_route.rst``). Its route stage's global route reached zero
+overflow after 17 of the 30 allowed iterations (5 min 58 s)::
+
+  Layer   Resource   Demand    Usage    Overflow
+  M2       639686    166768    26.07%   0
+  M3       775926    286636    36.94%   0
+  M4       694554    204148    29.39%   0
+  M5       584280    213847    36.60%   0
+  M6       614165     79570    12.96%   0
+  M7      1494723    276897    18.52%   0
+  Total   4803334   1227866    25.56%   0
+
+The 240 of the rebuild before (134 of it on M6 above ``u_replica3``'s north
+edge, 102 in the return region) are gone with no change to the
+allocator's pins or the return register. Both hot spots lay in gcells
+along partition edges, where every pin and the rows beside it were
+covered by the abstract's M4 and M6 obstructions, so the router counted
+almost no capacity there for the nets that drop onto the pins. With the
+openings, the same nets find their tracks. Which share the reset trunk
+has in it was not separated (it moves 5 buffers on one net).
