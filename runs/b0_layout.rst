@@ -545,3 +545,49 @@ when the same pin fails again (``flow/common/route_retry.tcl``), so that
 the clock wires stay as in A0 where the router allows; a third start with
 it was running at the end of this record. The top in B0 (``make b0-top``,
 ``signoff/cram_top_b0.toml``) has not run.
+
+Run 6: on A0 with the ECO stage's dont-use list
+-----------------------------------------------
+
+A0's allocator got its ECO round again (dont-use list applied, no RVT or
+``*xp*`` cell; ``runs/cram_alloc_route.rst``), and ``make b0-layout``
+started the patch afresh on that database (stamp changed, two threads, the
+router retry of ``flow/common/route_retry.tcl`` as at run 5's third
+start)::
+
+  [INFO FLW-0972] B0: _02764_ is taken at net net4913, setup slack 435.9 ps.
+  [INFO FLW-0972] B0: _00040_ is taken at net net4881, setup slack 299.0 ps.
+  [INFO FLW-0969] B0: 33 spare cells used, 59 nets changed.
+  [INFO DRT-0199]   Number of violations = 228.   (then 23; DRT-1231 at matrix[190]/D, its cell's 4 signal nets routed afresh)
+  [INFO DRT-0199]   Number of violations = 283.   (then 47, 46, 24, 23, 22, 22, and 21 in each of the last ten)
+  [INFO FLW-0971] B0: 64722 cells, every master and place as in A0.
+
+Whole sign-off (``signoff run signoff/cram_alloc_b0.toml -j 6 --record
+--out build/signoff/cram_alloc_b0``)::
+
+  SIGNOFF PASS cram_alloc_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Setup +1.0 ps at SS (``stage_two[1]`` into ``remaining[27]``, Change 2's
+tap path), hold +9.9 ps at FF, port-register skew 23.7 ps, IR 0.72%;
+frozen passes every item (ports, pins, pin order, outline, placement,
+base layers, clock tree: 0 changes), as do equivalence, the bench (15
+items) and gate simulation. The reset path that missed by 0.45 ps in run
+5 (``rst_n`` into ``grant_select[91]``) is met on this A0. GDS XOR against
+A0 (``$PYTHON_EXE scripts/gds_xor.py``)::
+
+  layers differing outside the front end: M1 drawing (19/0), M2 drawing (20/0), V1 drawing (21/0), V2 drawing (25/0), M3 drawing (30/0), V3 drawing (35/0), M4 drawing (40/0), V4 drawing (45/0), M5 drawing (50/0), V5 drawing (55/0), M6 drawing (60/0)
+  gds_xor: PASS no front-end layer differs (36 layers compared in 123 s)
+
+Scan shift (``scripts/scan_shift.sh cram_alloc
+build/b0/layout/results/asap7/cram_alloc/b0/6_final.v
+build/scan_shift/cram_alloc_b0``): SCAN PASS, 3,471 flip-flops on chains,
+108 spare flip-flops among them, 24 chains.
+
+Not settled: the router's own report ends at 21 violations (in
+``7_b0_eco_drc.rpt``: ``stage_one_1_n``, one of the patch's tapped nets,
+against VDD on M3 along x = 66.33 um, and M2 spacing of four nets to
+``clknet_0_clk`` and of ``clk`` to VDD), where sign-off's routing check
+(0 violations, 0 shorts, 0 opens) and LVS (0 shorts) read the final
+database clean; run 5 ended at 7 in the same way. Which of the two is
+right about those shapes was not separated. The top in B0 (``make
+b0-top``, ``signoff/cram_top_b0.toml``) waits for the rebuilt top.

@@ -15,18 +15,18 @@ cram_alloc,timed_endpoints,15248
 cram_alloc,wire_length_um,240087
 cram_alloc_b0,bench_latency_cycles,6
 cram_alloc_b0,bench_return_bytes_per_cycle,128
-cram_alloc_b0,cell_area_um2,4119.27
+cram_alloc_b0,cell_area_um2,4118.72
 cram_alloc_b0,core_area_um2,7234.8
 cram_alloc_b0,die_area_um2,7614
 cram_alloc_b0,excepted_endpoints,0
 cram_alloc_b0,exceptions,2
-cram_alloc_b0,hold_slack_ns,0.009951
+cram_alloc_b0,hold_slack_ns,0.009918
 cram_alloc_b0,period_ns,1
-cram_alloc_b0,power_mw,19.515
-cram_alloc_b0,setup_slack_ns,-0.003057
+cram_alloc_b0,power_mw,19.522
+cram_alloc_b0,setup_slack_ns,0.00101
 cram_alloc_b0,synth_cells,25947
 cram_alloc_b0,timed_endpoints,15262
-cram_alloc_b0,wire_length_um,240559
+cram_alloc_b0,wire_length_um,240583
 cram_replica,bench_latency_cycles,6
 cram_replica,bench_return_bytes_per_cycle,128
 cram_replica,cell_area_um2,1678.93
