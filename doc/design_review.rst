@@ -289,15 +289,15 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        overflow over the partitions from 516 to 3 (run 11), and the west
        buses stayed off M7 over ``u_replica2`` until the router's
        transition-layer halving of M7 over the partitions was left out
-       (run 13, 14,976 to 542 in three iterations). Pin access is not
-       closed: the band is open only on the layers beside the pin layer,
-       and in the route stage at 14afce2 (``runs/cram_top_route.rst``) 128
-       router violations remain at the replicas' M4 lane pins, where the
-       spine's M4 and M5 beside the pins are full and lane nets come to
-       their pins from over the partition (107 after the ECO round of the
-       rebuild at d2ef258, whose sign-off traced them to lane pins on every
-       M4 track; the replica now places them on two of every three, and the
-       top has not been routed on it yet).
+       (run 13, 14,976 to 542 in three iterations). The abstracts covered
+       every pin with its own layer's obstruction; with each pin opened
+       (``flow/common/abstract.tcl``, checked by
+       ``scripts/check_abstract.py``) the top's rebuild at f042992 routed
+       globally with zero overflow (240 before) and its route stage left
+       10 router violations, none between nets, each a top wire on a
+       partition's M5 or M6 obstruction at its edge
+       (``runs/cram_top_groute.rst``, ``runs/cram_top_route.rst``). Those
+       10 stay open.
    * - C2
      - The partitions' registers sat 215 to 225 ps behind their clock pins,
        the top's own registers averaged about 403 ps and the partition pins

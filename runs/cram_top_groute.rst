@@ -540,4 +540,9 @@ along partition edges, where every pin and the rows beside it were
 covered by the abstract's M4 and M6 obstructions, so the router counted
 almost no capacity there for the nets that drop onto the pins. With the
 openings, the same nets find their tracks. Which share the reset trunk
-has in it was not separated (it moves 5 buffers on one net).
+has in it was not separated (it moves 5 buffers on one net). The
+congestion map of a trial global route of the same placed database (``make
+-f flow/flow.mk LEVEL=cram_top top-groute GROUTE_ITERATIONS=30``, also zero
+overflow, after 2 min 20 s):
+
+.. image:: img/cram_top_groute_f042992.png
