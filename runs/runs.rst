@@ -59,4 +59,9 @@ cram_top_route     top       sign-off  f96d9a7    -21.9     -464.5       +13.3  
 cram_top_route     top       flat      f96d9a7    -47.9     --           +3.3         --           --      skew 70.5 ps SS, insertion 558.5
 b0_layout          alloc B0  sign-off  f96d9a7    -3.1      -5.8         +10.0        --           0       4,119.3, rebuilt A0, tap on QN
 b0_layout          alloc B0  sign-off  adc7130    -0.4      -0.4         +9.9         --           7 rt    4,119.3, tap on buffered copy, retry
+cram_replica_route replica   sign-off  f042992    +37.1     0            +5.4         0            0       1,678.9, ECO dont-use, PASS
+cram_alloc_route   alloc     sign-off  f042992    +0.9      0            +10.0        0            0       4,118.7, ECO dont-use, PASS
+b0_layout          alloc B0  sign-off  f042992    +1.0      0            +9.9         --           0       4,118.7, A0 of f042992, PASS
+cram_top_groute    top       groute    f042992    --        --           --           0            --      opened abstracts, 17 it.
+cram_top_route     top       route     f042992    +4.5      0            -5.0         0            10 rt   --only sign-off before ECO; slew 219
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================
