@@ -63,5 +63,5 @@ cram_replica_route replica   sign-off  f042992    +37.1     0            +5.4   
 cram_alloc_route   alloc     sign-off  f042992    +0.9      0            +10.0        0            0       4,118.7, ECO dont-use, PASS
 b0_layout          alloc B0  sign-off  f042992    +1.0      0            +9.9         --           0       4,118.7, A0 of f042992, PASS
 cram_top_groute    top       groute    f042992    --        --           --           0            --      opened abstracts, 17 it.
-cram_top_route     top       route     f042992    +4.5      0            -5.0         0            10 rt   --only sign-off before ECO; slew 219
+cram_top_route     top       route     f042992    +4.5      0            -1.3         0            10 rt   --only sign-off before ECO; slew 219
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================
