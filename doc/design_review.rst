@@ -64,14 +64,16 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
      - Each ``spare_out`` is driven in A0 by a spare scan flip-flop at the
        port with its D input tied low. A0 times and buffers the route, and
        B0 rewires only that D input.
-     - Sign-off timing of ``cram_top`` (routed), A0 and B0, with the lines
-       of those paths in the run record. A0's routed top has had its
-       first whole sign-off run (``runs/cram_top_route.rst``), which times
-       the ``spare_out`` arcs of the allocator's view; the lines of those
-       paths are not yet in the record. B0's RTL (``eco/b0/rtl.patch``)
-       changes only the D input of ``u_spare`` bit 0, and ``+test=b0``
-       reads its ``STATUS`` bit over the ring (``runs/b0_function.rst``).
-       B0's layout and its top sign-off are not built.
+     - Timing of the route at the top. On the rebuild of f042992 before
+       its ECO round (``runs/cram_top_route.rst``), ``u_alloc/spare_out[0]``
+       to ``u_ring/spare_seen[0]`` through one BUFx3 of the top: setup
+       +631.2 ps at SS (106.2 ps of slew and 15.7 fF at the pin) and
+       +762.7 ps at FF, hold +170.3 ps at SS and +102.1 ps at FF. B0's RTL
+       (``eco/b0/rtl.patch``) changes only the D input of ``u_spare`` bit
+       0, and ``+test=b0`` reads its ``STATUS`` bit over the ring
+       (``runs/b0_function.rst``); the B0 allocator is signed off (run 6
+       of ``runs/b0_layout.rst``). The top in B0 and its sign-off are not
+       built.
    * - R5
      - Spare flip-flops with SE and SI tied are on no chain, so the pass
        counters that B0 builds from them leave the block without full scan.
@@ -83,9 +85,9 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        netlists of every level (393 spares on chains at the top, with
        both partitions). B0 takes spare flip-flops of the allocator as
        pass counts (``runs/b0_function.rst``); the scan shift run of the
-       B0 allocator's routed netlist (run 5 of ``runs/b0_layout.rst``)
-       passes with all 3,471 flip-flops on chains, its 108 spares among
-       them.
+       B0 allocator's routed netlist (runs 5 and 6 of
+       ``runs/b0_layout.rst``) passes with all 3,471 flip-flops on chains,
+       its 108 spares among them.
    * - R6
      - A request with ``req_mask`` zero finds no leader, needs no pass and
        returns no beat, so its tag never comes back.
