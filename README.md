@@ -86,9 +86,11 @@ Open, with figures and causes in `signoff/pending` and the run records:
   where the abstract keeps M6 whole, and the allocator's south-east
   corner); its route-stage database meets setup at every corner and has
   no LVS short, and misses hold by 5.0 ps at SS and slew at 219 pins,
-  which the ECO round repairs. The ECO round (two rounds, the second on
-  extracted parasitics), the whole sign-off, `make flat` and the own
-  checks of this top were running or not yet run;
+  which the ECO round repairs. The ECO round's first round repaired them
+  (extracted: setup +13.7 ps, hold +12.3 ps, 3 slew misses) but left 148
+  router violations, since the router's retry restarted its route under
+  the ten-iteration cap; its second round, the whole sign-off, `make flat`
+  and the own checks of this top were running or not yet run;
 - flat timing: on the top of f96d9a7, setup -47.9 ps at SS from `rst_n`
   into the allocator; the reset trunk is the fix in the rebuild, not yet
   read;
