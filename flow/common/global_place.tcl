@@ -273,9 +273,14 @@ check_setup -verbose > $::env(REPORTS_DIR)/3_check_setup.rpt
 # pin edges
 # Along each die edge with signal pins, the outer 0.6 um of the margin is
 # kept free of the block's own wires on the routing layers next to the pin
-# layers there (M4 and M6 beside M5 pins, M3 and M5 beside M4 and M6 pins).
-# The abstract leaves that band unobstructed, so the top reaches the pins
-# from the side through it instead of over the block's obstruction. With
+# layers there (M4 and M6 beside M5 pins, M3 and M5 beside M4 and M6 pins),
+# and on the layer of the pin's direction above it (M6 above M4 pins),
+# where the top's via stack down onto the pin lands. The abstract leaves
+# that band unobstructed, so the top reaches the pins from the side or from
+# above through it instead of over the block's obstruction: with M6 kept
+# whole, seven of the top's ten router violations after its route stage
+# (flow of f042992) were M6 wires within 0.7 um of the M4 pin edges of
+# u_alloc, u_replica1 and u_replica2, on the obstruction. With
 # every other layer kept free as well, the allocator's 60 control and scan
 # pins at its south-east corner overflowed the M5 tracks left to them.
 set pin_band [expr {round(0.6 * $dbu)}]
@@ -370,7 +375,7 @@ dict for {edge layers} $edge_layers {
       continue
     }
     foreach level $pin_levels {
-      if {abs([$layer getRoutingLevel] - $level) == 1} {
+      if {abs([$layer getRoutingLevel] - $level) == 1 || [$layer getRoutingLevel] - $level == 2} {
         foreach area $areas {
           odb::dbObstruction_create $block $layer {*}$area
           incr bands

@@ -91,11 +91,18 @@ export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 # rebuild with five iterations left 1,096 and cost detailed routing far
 # more than the time saved (runs/cram_top_groute.rst, route stage). The
 # remainder is handed on to detailed routing (-allow_congestion) and counted
-# as open; the repairs that the flow would run between incremental routes
-# run in the ECO stage instead, on the routed database, and the stage's own
-# incremental routes accept the overflow (route_incremental.tcl).
+# as open.
+# The flow's repairs between incremental routes run on the global route's
+# parasitics, with the ECO round's margins (route_incremental.tcl). With
+# them left to the ECO stage, the route stage of the rebuild on the opened
+# abstracts (flow of f042992, global route at 0 overflow) left 219 slew
+# misses at SS and hold at -5.0 ps, and the ECO round's first repair then
+# inserted 820 slew and 98 hold buffers under the incremental global route
+# (about 80 minutes), rerouted 2,869 nets and ended its detailed route at
+# 148 violations against the route stage's 10. The stage's own incremental
+# routes accept overflow as before.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_incremental.tcl
 # The platform has no antenna diode (GRT-0246), so antenna repair after global
 # routing can only reroute; on the top's guides it left the design without
