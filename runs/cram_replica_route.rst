@@ -415,3 +415,31 @@ Setup +37.1 ps at SS (``rst_n`` into ``even_pick[74]``), hold +5.4 ps at
 FF, port-register skew 21.7 ps at SS, IR drop 0.48% (VDD) and 0.41%
 (VSS) against 1.0%, no short, DRC clean in the deck's sample of 36 of
 100 windows.
+
+Rebuild with M6 kept free above the lane pins (c613967)
+-------------------------------------------------------
+
+The build folder was lost with the machine, so every level was rebuilt
+from the committed files. ``flow/common/global_place.tcl`` now also keeps
+the layer of a pin's direction above the pin layer free in the pin-edge
+band (M6 above M4 pins), where the top's via stacks onto the pins land;
+the replica's placement log::
+
+  [INFO FLW-0926] Pin edge right: pins on M4, band kept free on M3, M5, M6.
+  [INFO FLW-0926] Pin edge top: pins on M5, band kept free on M4, M6.
+
+Stage times (four threads): synthesis 33 s, floorplan 52 s, placement
+97 s, clock tree 29 s, route 1,031 s (detailed route 0 violations), final
+62 s, ECO 508 s. The ECO round read as at f042992 (5 hold buffers;
+``ECO round 2: setup 39.6 ps, hold 5.4 ps, 0 slew and 0 capacitance
+misses``, so no second round). The abstract: ``check_abstract``: 1,340
+pin shapes, 0 blocked, 7 within the wide spacing of an obstruction.
+
+Whole sign-off (``signoff run signoff/cram_replica.toml -j 3 --record
+--out build/signoff/cram_replica``, signoff 1.6d)::
+
+  SIGNOFF PASS cram_replica: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The recorded figures equal those of f042992 in ``runs/signoff.csv``
+(setup +37.1 ps, hold +5.4 ps, cell area 1,678.9 um2); the band on M6
+changed no figure that sign-off records.
