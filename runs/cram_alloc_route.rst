@@ -351,3 +351,41 @@ Whole sign-off (``signoff run signoff/cram_alloc.toml -j 3 --record``)::
 Setup +0.9 ps at SS (``rst_n`` into ``grant_select[28]`` under the 650 ps
 budget), output setup +37.0 ps, hold +10.0 ps at FF, port-register skew
 23.9 ps, IR drop 0.72% (VDD) and 0.67% (VSS) against 1.0%, no short.
+
+Rebuild from committed files (c613967)
+--------------------------------------
+
+The build folder was lost with the machine, so the allocator was rebuilt
+from the committed files with the flow of c613967 (eight threads). Its
+pin edges carry M6 pins on the west and east, so the new rule of
+``flow/common/global_place.tcl`` (M6 kept free above M4 pins) adds
+nothing here; its placement log reads as before::
+
+  [INFO FLW-0926] Pin edge right: pins on M4, M6, band kept free on M3, M5.
+  [INFO FLW-0926] Pin edge left: pins on M4, M6, band kept free on M3, M5.
+
+Stage times: synthesis 57 s, floorplan 55 s, placement 238 s, clock tree
+56 s, route 2,027 s (detailed route 0 violations), final 85 s, ECO
+1,210 s. The ECO round::
+
+  [INFO RSZ-0034] Found 8 slew violations.
+  [INFO RSZ-0038] Inserted 9 buffers in 8 nets.
+  [INFO RSZ-0094] Found 6 endpoints with setup violations.
+  [INFO RSZ-0032] Inserted 36 hold buffers.
+  [INFO FLW-0980] ECO: 101 nets with new, changed or moved pins routed again.
+  [INFO FLW-0975] ECO round 2: setup 1.0 ps, hold 9.5 ps, 0 slew and 0 capacitance misses on extracted parasitics.
+
+The abstract: ``check_abstract``: 1,367 pin shapes, 0 blocked, 36 within
+the wide spacing of an obstruction. Whole sign-off (``signoff run
+signoff/cram_alloc.toml -j 3 --record --out build/signoff/cram_alloc``,
+signoff 1.6d)::
+
+  SIGNOFF PASS cram_alloc: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The recorded figures equal those of f042992 in ``runs/signoff.csv``
+(setup +0.9 ps at ``rst_n``, hold +10.0 ps, cell area 4,118.7 um2).
+
+The B0 patch on this database (``make b0-layout``, two threads) ends as
+at f042992: ``FLW-0971 B0: 64722 cells, every master and place as in
+A0``, and the router's own report at 21 violations (listed in
+``runs/b0_layout.rst``).
