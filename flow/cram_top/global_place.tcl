@@ -691,7 +691,10 @@ foreach stage $stages {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] reset_trunk_$stage]
   $buffer setLocation {*}[dict get $places $stage]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block reset_trunk_$stage]
+  # the net takes a name of its own: with the buffer's name, the written
+  # netlist declared a wire and a cell of one name, which Yosys refuses
+  # (sign-off's crossings check at reset_trunk_alloc)
+  set net [odb::dbNet_create $block reset_trunk_${stage}_net]
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm Y] connect $net
   foreach iterm [dict get $reset_loads $stage] {
