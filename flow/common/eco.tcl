@@ -409,6 +409,30 @@ proc eco_detailed_route {route_args} {
 }
 eco_detailed_route $route_args
 
+# With ECO_ROUTE_PASSES above one (the level's eco section), a route that
+# ends with violations runs again on its own result, up to that many passes
+# in all. The top's round at c613967 ended at 141 violations, unchanged over
+# its last seven iterations; the router run once more on that database
+# (a probe, four threads) took them to 20 in its first iteration.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "ECO: no router report $report"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+set route_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 1}]
+for {set pass 2} {$pass <= $route_passes} {incr pass} {
+  set violations [route_violations $::env(REPORTS_DIR)/7_eco_drc.rpt]
+  utl::info FLW 978 "ECO: route pass [expr {$pass - 1}] ended at $violations violations."
+  if {$violations == 0} {
+    break
+  }
+  eco_detailed_route $route_args
+}
+
 # a clock port that its net's wire does not reach stops the stage here,
 # rather than at sign-off an hour later
 proc wire_reaches {wire box} {

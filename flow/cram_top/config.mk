@@ -128,3 +128,8 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # fast view had put above the margin.
 export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 20
+# The round's route runs again on its own result while violations remain,
+# three passes at most (flow/common/eco.tcl): at c613967 the round's route
+# stood at 141 violations over its last seven iterations, and one more run
+# of the router on that database took them to 20 in its first iteration.
+export ECO_ROUTE_PASSES = 3
