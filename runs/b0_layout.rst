@@ -591,3 +591,32 @@ against VDD on M3 along x = 66.33 um, and M2 spacing of four nets to
 database clean; run 5 ended at 7 in the same way. Which of the two is
 right about those shapes was not separated. The top in B0 (``make
 b0-top``, ``signoff/cram_top_b0.toml``) waits for the rebuilt top.
+
+Run 7: on the allocator rebuilt from committed files (c613967)
+--------------------------------------------------------------
+
+The build folder was lost with the machine, so the A0 allocator was
+rebuilt (``runs/cram_alloc_route.rst``, SIGNOFF PASS with the figures of
+f042992) and the patch ran again on it (``make b0-layout``, two threads,
+then ``make b0-synth`` for equivalence)::
+
+  [INFO FLW-0971] B0: 64722 cells, every master and place as in A0.
+
+Whole sign-off (``signoff run signoff/cram_alloc_b0.toml -j 3 --record
+--out build/signoff/cram_alloc_b0``, signoff 1.6d)::
+
+  SIGNOFF PASS cram_alloc_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The figures equal run 6's (setup +1.0 ps, hold +9.9 ps, cell area
+4,118.7 um2). A first start of the same run, before ``make b0-synth``
+had written the patched sources, failed design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, power and ir on the missing files
+(``build/b0/src``); the run above followed ``make b0-synth``. GDS XOR
+against A0 (``$PYTHON_EXE scripts/gds_xor.py``)::
+
+  gds_xor: PASS no front-end layer differs (36 layers compared in 104 s)
+
+with M1 to M6 and V1 to V5 differing, as in run 6. Scan shift
+(``scripts/scan_shift.sh cram_alloc`` on B0's netlist): SCAN PASS. The
+router's own report again ends at 21 violations, which sign-off's
+routing check and LVS do not find (not separated, as in run 6).

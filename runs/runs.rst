@@ -64,4 +64,9 @@ cram_alloc_route   alloc     sign-off  f042992    +0.9      0            +10.0  
 b0_layout          alloc B0  sign-off  f042992    +1.0      0            +9.9         --           0       4,118.7, A0 of f042992, PASS
 cram_top_groute    top       groute    f042992    --        --           --           0            --      opened abstracts, 17 it.
 cram_top_route     top       route     f042992    +4.5      0            -1.3         0            10 rt   --only sign-off before ECO; slew 219
+cram_replica_route replica   sign-off  c613967    +37.1     0            +5.4         0            0       1,678.9, rebuilt from committed files, PASS
+cram_alloc_route   alloc     sign-off  c613967    +0.9      0            +10.0        0            0       4,118.7, rebuilt from committed files, PASS
+b0_layout          alloc B0  sign-off  c613967    +1.0      0            +9.9         --           0       4,118.7, run 7, A0 of c613967, PASS
+cram_top_route     top       route     c613967    -1.9      --           +7.8         0            3 rt    route-stage repairs; extracted before ECO
+cram_top_route     top       ECO       c613967    +2.8      --           +18.1        0            141 rt  ECO's own extraction; DRT-1231 retry
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================

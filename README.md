@@ -9,11 +9,11 @@ three levels: the top `cram_top`, the allocator partition `cram_alloc` and
 the replica partition `cram_replica` (four instances). It is built for ASAP7
 at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![cram_top routed](runs/img/cram_top_route_f042992.png)
+![cram_top routed](runs/img/cram_top_route_eabd290.png)
 
 The picture is the top's final-stage database before its ECO round,
-rebuilt with the flow of commit f042992 on the partitions signed off at
-that commit (`runs/cram_top_route.rst`): the four replicas around the
+rebuilt with the flow of commit eabd290 on the partitions rebuilt and
+signed off at c613967 (`runs/cram_top_route.rst`): the four replicas around the
 spine, the allocator at the north-west, the lane merge in the spine in
 columns at its bits' heights, the return register in its fence in the
 return region, and the ring node at the spine's foot.
@@ -22,15 +22,15 @@ return region, and the ring node at the spine's foot.
 
 Each row names the run that made its figure, and `runs/runs.rst` gives
 each run's commit. The partitions' figures come from their whole sign-off
-runs after the ECO round of commit f042992 (dont-use list applied, a second
-round when the first one's extracted result misses, abstracts with every
-pin opened), which end in SIGNOFF PASS for `cram_replica`, `cram_alloc`
-and the B0 allocator. The top ("rebuild" below) was rebuilt inside make on
-those views with the flow of f042992; its route stage and an `--only`
-sign-off of its route-stage database are recorded, and its ECO round was
-running when these figures were written, so the top is not signed off.
-Figures marked "f96d9a7" come from the top built before, through its ECO
-round, whole sign-off and `make flat`. Function figures come from the
+runs on a rebuild from the committed files at commit c613967 (the build
+folder was lost with the machine), which end in SIGNOFF PASS for
+`cram_replica`, `cram_alloc` and the B0 allocator with the same figures
+as at f042992. The top was rebuilt inside make on those views at c613967
+("rebuild" below: route stage with the flow's repairs, ECO round) and
+again from floorplan at eabd290 after a netlist name clash that sign-off
+found; that second rebuild's ECO round was running when these figures
+were written, so the top is not signed off. Figures marked "f042992"
+and "f96d9a7" come from earlier builds of the top. Function figures come from the
 partitions' whole sign-off runs, which run the bench at the top with each
 partition in place. Every figure that rests on the SRAM's typical-only
 view is an estimate.
@@ -42,12 +42,12 @@ view is an estimate.
 | RTL line and branch coverage | 90% | 100% / 100% (A0); B0 allocator 158/158 lines, 33/33 branches | same, coverage; `make b0-function` |
 | mutants caught | 85% all, 70% control | 96.7% (A0); B0 allocator 30/30, 20/20 control | same, mutants; `make b0-function` |
 | size | about 109,000 cells (estimate) | about 93,200 (replica 12,833 x 4 placed, allocator 28,981, top 12,582 in the first pass) | `doc/plan.rst`, Cell counts; sign-off figures |
-| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | `runs/cram_replica_route.rst`, ECO round of f042992 |
-| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, ECO round of f042992 |
-| cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks on A0 of f042992: setup +1.0 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; GDS XOR: no front-end difference; scan shift passes; the router's own report ends at 21 where sign-off's routing check and LVS find none (listed) | `runs/b0_layout.rst`, run 6 |
-| cram_top, whole sign-off | SIGNOFF PASS | rebuild, route stage (`--only routing,lvs,slack,electrical,clocks`): setup met at every corner, LVS no short, clocks pass; hold -5.0 ps at SS and -1.3 ps at FF (3 endpoints), slew 219 pins over (469.9 ps), 10 router violations; the ECO round and whole sign-off were running or not yet run; f96d9a7 after its ECO round: SIGNOFF FAIL, 23 pass, setup -21.9 ps from `rst_n`, slew 4 pins, routing 30, LVS 3 shorts | `runs/cram_top_route.rst` |
-| cram_top global route | no overflow | rebuild: 0 after 17 iterations (240 in f96d9a7, where the abstracts covered every partition pin on its own layer) | `runs/cram_top_groute.rst`, zero overflow; congestion map `runs/img/cram_top_groute_f042992.png` |
-| routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top rebuild, route stage: 10 router violations, each a top wire on a partition's obstruction at its edge, none between nets, LVS no short (f96d9a7 after its ECO round: 30, 3 shorts) | route records |
+| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | `runs/cram_replica_route.rst`, rebuild of c613967 (figures as at f042992) |
+| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild of c613967 (figures as at f042992) |
+| cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks on A0 of c613967 (as on A0 of f042992): setup +1.0 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; GDS XOR: no front-end difference; scan shift passes; the router's own report ends at 21 where sign-off's routing check and LVS find none (listed) | `runs/b0_layout.rst`, run 6 |
+| cram_top, whole sign-off | SIGNOFF PASS | rebuild of c613967: route stage 3 router violations, ECO round met timing on its extraction (setup +2.8 ps, hold +18.1 ps, 0 slew) but its router ended at 141 violations, and sign-off's crossings check refused the netlist (a wire and a cell of one name, fixed at eabd290); rebuild of eabd290: ECO round running, not signed off; f042992, route stage (`--only routing,lvs,slack,electrical,clocks`): setup met at every corner, LVS no short, clocks pass; hold -5.0 ps at SS and -1.3 ps at FF (3 endpoints), slew 219 pins over (469.9 ps), 10 router violations; the ECO round and whole sign-off were running or not yet run; f96d9a7 after its ECO round: SIGNOFF FAIL, 23 pass, setup -21.9 ps from `rst_n`, slew 4 pins, routing 30, LVS 3 shorts | `runs/cram_top_route.rst` |
+| cram_top global route | no overflow | rebuilds of c613967 and eabd290: 0 after 16 iterations, and none after the route stage's repairs; f042992: 0 after 17 iterations (240 in f96d9a7, where the abstracts covered every partition pin on its own layer) | `runs/cram_top_groute.rst`, zero overflow; congestion map `runs/img/cram_top_groute_f042992.png` |
+| routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top rebuilds of c613967 and eabd290, route stage: 3 router violations, all at the allocator's edges (M6 kept whole between its M6 pins), after the ECO round of c613967: 141; f042992, route stage: 10 router violations, each a top wire on a partition's obstruction at its edge, none between nets, LVS no short (f96d9a7 after its ECO round: 30, 3 shorts) | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
 | SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2% (first pass, placed); top 0.2% of 11,987 cells (f96d9a7, final database) | `scripts/targets.sh` |
 | SRAM power at full read rate | at most 3.5 mW each | 3.25 and 3.35 mW (estimate) | `scripts/targets.sh cram_replica` |
@@ -70,8 +70,9 @@ never asserts the lane selects that the top ties low
 revision B0's RTL, bench and function sign-off as patches on a copy of the
 sources (`eco/b0`), both partitions and the B0 allocator: `cram_replica`,
 `cram_alloc` and `cram_alloc_b0` end in SIGNOFF PASS in whole runs (both
-modes, SS, TT and FF) after the ECO round of f042992, with their figures
-recorded in `runs/signoff.csv`, and the top's global route, which reaches
+modes, SS, TT and FF) on their rebuild from the committed files at
+c613967, with their figures recorded in `runs/signoff.csv` (equal to
+those of f042992), and the top's global route, which reaches
 zero overflow on the partitions' new abstracts.
 
 RTL freeze is declared at commit 220ecda. Since then `rtl/cram_top.v` ties
@@ -80,17 +81,19 @@ constrained and crossings checks called for; B0 changes no file of `rtl/`.
 
 Open, with figures and causes in `signoff/pending` and the run records:
 
-- the top, rebuilt on the partitions' new views with the reset trunk:
-  its route stage left 10 router violations, each a top wire on a
-  partition's obstruction at its edge (M6 within 0.7 um of the pin edges,
-  where the abstract keeps M6 whole, and the allocator's south-east
-  corner); its route-stage database meets setup at every corner and has
-  no LVS short, and misses hold by 5.0 ps at SS and slew at 219 pins,
-  which the ECO round repairs. The ECO round's first round repaired them
-  (extracted: setup +13.7 ps, hold +12.3 ps, 3 slew misses) but left 148
-  router violations, since the router's retry restarted its route under
-  the ten-iteration cap; its second round, the whole sign-off, `make flat`
-  and the own checks of this top were running or not yet run;
+- the top: rebuilt from the committed files at c613967, its route stage
+  (now with the flow's slew, setup and hold repairs on the global route)
+  reached zero overflow and left 3 router violations, all at the
+  allocator's edges, where its abstract keeps M6 whole between its M6
+  pins; its ECO round took 35 minutes (3 h 21 min before) and met timing
+  on its own extraction, but its router stood at 141 violations after a
+  DRT-1231 retry, and sign-off's crossings check refused the netlist
+  (the reset trunk's nets carried their buffers' names). Both are fixed
+  in the flow (eabd290: trunk net names; 6e6cbc1: the ECO route runs again on its
+  own result while violations remain, which took the 141 to 20 in one
+  router iteration on a copy); the rebuild on them was in its ECO round
+  when this was written, and its whole sign-off, `make flat` and the own
+  checks have not run;
 - flat timing: on the top of f96d9a7, setup -47.9 ps at SS from `rst_n`
   into the allocator; the reset trunk is the fix in the rebuild, not yet
   read;
