@@ -28,8 +28,8 @@ folder was lost with the machine), which end in SIGNOFF PASS for
 as at f042992. The top was rebuilt inside make on those views at c613967
 ("rebuild" below: route stage with the flow's repairs, ECO round) and
 again from floorplan at eabd290 after a netlist name clash that sign-off
-found; that second rebuild's ECO round was running when these figures
-were written, so the top is not signed off. Figures marked "f042992"
+found; that second rebuild's ECO round ended at 151 router violations,
+so the top is not signed off. Figures marked "f042992"
 and "f96d9a7" come from earlier builds of the top. Function figures come from the
 partitions' whole sign-off runs, which run the bench at the top with each
 partition in place. Every figure that rests on the SRAM's typical-only
@@ -45,7 +45,7 @@ view is an estimate.
 | cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | `runs/cram_replica_route.rst`, rebuild of c613967 (figures as at f042992) |
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild of c613967 (figures as at f042992) |
 | cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks on A0 of c613967 (as on A0 of f042992): setup +1.0 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; GDS XOR: no front-end difference; scan shift passes; the router's own report ends at 21 where sign-off's routing check and LVS find none (listed) | `runs/b0_layout.rst`, run 6 |
-| cram_top, whole sign-off | SIGNOFF PASS | rebuild of c613967: route stage 3 router violations, ECO round met timing on its extraction (setup +2.8 ps, hold +18.1 ps, 0 slew) but its router ended at 141 violations, and sign-off's crossings check refused the netlist (a wire and a cell of one name, fixed at eabd290); rebuild of eabd290: ECO round running, not signed off; f042992, route stage (`--only routing,lvs,slack,electrical,clocks`): setup met at every corner, LVS no short, clocks pass; hold -5.0 ps at SS and -1.3 ps at FF (3 endpoints), slew 219 pins over (469.9 ps), 10 router violations; the ECO round and whole sign-off were running or not yet run; f96d9a7 after its ECO round: SIGNOFF FAIL, 23 pass, setup -21.9 ps from `rst_n`, slew 4 pins, routing 30, LVS 3 shorts | `runs/cram_top_route.rst` |
+| cram_top, whole sign-off | SIGNOFF PASS | rebuild of c613967: route stage 3 router violations, ECO round met timing on its extraction (setup +2.8 ps, hold +18.1 ps, 0 slew) but its router ended at 141 violations, and sign-off's crossings check refused the netlist (a wire and a cell of one name, fixed at eabd290); rebuild of eabd290: ECO round met timing on its extraction and ended at 151 router violations, not signed off; f042992, route stage (`--only routing,lvs,slack,electrical,clocks`): setup met at every corner, LVS no short, clocks pass; hold -5.0 ps at SS and -1.3 ps at FF (3 endpoints), slew 219 pins over (469.9 ps), 10 router violations; the ECO round and whole sign-off were running or not yet run; f96d9a7 after its ECO round: SIGNOFF FAIL, 23 pass, setup -21.9 ps from `rst_n`, slew 4 pins, routing 30, LVS 3 shorts | `runs/cram_top_route.rst` |
 | cram_top global route | no overflow | rebuilds of c613967 and eabd290: 0 after 16 iterations, and none after the route stage's repairs; f042992: 0 after 17 iterations (240 in f96d9a7, where the abstracts covered every partition pin on its own layer) | `runs/cram_top_groute.rst`, zero overflow; congestion map `runs/img/cram_top_groute_f042992.png` |
 | routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top rebuilds of c613967 and eabd290, route stage: 3 router violations, all at the allocator's edges (M6 kept whole between its M6 pins), after the ECO round of c613967: 141; f042992, route stage: 10 router violations, each a top wire on a partition's obstruction at its edge, none between nets, LVS no short (f96d9a7 after its ECO round: 30, 3 shorts) | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
@@ -88,12 +88,16 @@ Open, with figures and causes in `signoff/pending` and the run records:
   pins; its ECO round took 35 minutes (3 h 21 min before) and met timing
   on its own extraction, but its router stood at 141 violations after a
   DRT-1231 retry, and sign-off's crossings check refused the netlist
-  (the reset trunk's nets carried their buffers' names). Both are fixed
-  in the flow (eabd290: trunk net names; 6e6cbc1: the ECO route runs again on its
-  own result while violations remain, which took the 141 to 20 in one
-  router iteration on a copy); the rebuild on them was in its ECO round
-  when this was written, and its whole sign-off, `make flat` and the own
-  checks have not run;
+  (the reset trunk's nets carried their buffers' names). The trunk's
+  net names are fixed (eabd290). The rebuild on that ended its ECO round
+  (61 minutes) with timing met on its own extraction (setup +2.8 ps, hold
+  +18.1 ps, 0 slew) and 151 router violations: the round's route run
+  again in the same session (6e6cbc1, ECO_ROUTE_PASSES) went 141, 146,
+  151, where a separate router session on a copy of the round's saved
+  database took 141 to 4 in 40 iterations, all 4 at the allocator's
+  edges. The next step is that route as a stage of its own on the saved
+  database, and the allocator's edge class; the whole sign-off, `make
+  flat` and the own checks of this top have not run;
 - flat timing: on the top of f96d9a7, setup -47.9 ps at SS from `rst_n`
   into the allocator; the reset trunk is the fix in the rebuild, not yet
   read;
