@@ -118,12 +118,11 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It passed on a clean checkout of commit f816622 with an empty HOME (19
-checks passed, none failed, about 15 minutes), as it did on adc7130,
-ee19d11, f48043b, cc18511, 413360b, 6d5add8 and a3dc06d; the later commits
-change run records, pictures, the review table, `signoff/pending` and the
-README, none of
-which CI runs.
+It passed on a clean checkout of commit 09596d5 with an empty HOME (19
+checks passed, none failed, about 15 minutes), as it did on c613967,
+f816622, adc7130, ee19d11, f48043b, cc18511, 413360b, 6d5add8 and
+a3dc06d; the later commits change run records, `signoff/pending` and the
+README, none of which CI runs.
 It runs `signoff run
 signoff/cram_top.toml --only lock,design,bench,coverage,mutants`,
 the four-state Icarus run, the proof of the constant lane selects, the test
