@@ -389,3 +389,11 @@ The B0 patch on this database (``make b0-layout``, two threads) ends as
 at f042992: ``FLW-0971 B0: 64722 cells, every master and place as in
 A0``, and the router's own report at 21 violations (listed in
 ``runs/b0_layout.rst``).
+
+Listed: the comment at the pin-edge band in ``flow/common/global_place.tcl``
+credits the M6 band with seven of the top's ten router violations of
+f042992, but the band reaches only edges without M6 pins, so only the
+replicas' three were within its reach; the allocator's (its M6 edges)
+remain, as read above and in ``runs/cram_top_route.rst``. The comment is
+an input of every level's placement stamp and is left as it is until the
+next change there.
