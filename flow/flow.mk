@@ -67,7 +67,8 @@ CTS_INPUTS = $(RESULTS)/place.sha256 $(FUNC_SDC) $(COMMON)/cts.tcl $(COMMON)/pre
   $(COMMON)/late_clocks.tcl $(CTS_HOOKS)
 ROUTE_INPUTS = $(RESULTS)/cts.sha256 $(FUNC_SDC) $(ROUTE_HOOKS)
 FINAL_INPUTS = $(RESULTS)/route.sha256 $(FUNC_SDC)
-ECO_INPUTS = $(RESULTS)/final.sha256 $(FUNC_SDC) $(COMMON)/eco.tcl
+ECO_INPUTS = $(RESULTS)/final.sha256 $(FUNC_SDC) $(COMMON)/eco.tcl \
+  $(if $(ECO_REROUTE),$(COMMON)/eco_reroute.tcl $(COMMON)/route_retry.tcl)
 
 # a stage reads every section of the configuration except those of the
 # other stages; the ECO stage reads the routing section as well as its own.
@@ -141,6 +142,7 @@ eco: final
 	@$(call stage,eco,$(RESULTS)/6_final.odb,$(ECO_INPUTS),routing|eco,\
 	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' run RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=7_eco > /dev/null && \
 	  grep -h "FLW-0980\|RSZ-00\|^worst slack\|DRT-0199" $(LOGS)/7_eco.log | tail -6 && \
+	  $(call eco_reroute,) && \
 	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' do-6_report && \
 	  $(eco_later_rounds) && \
 	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' do-gds)
@@ -156,9 +158,17 @@ eco_later_rounds = ( round=2; while [ $$round -le $(ECO_ROUNDS) ]; do \
 	    ECO_ROUND=$$round ECO_INPUT=6_eco$$((round - 1)) > /dev/null || exit 1; \
 	  grep -h "FLW-097[45]\|FLW-0980\|^worst slack\|DRT-0199" $(LOGS)/7_eco_$$round.log | tail -6; \
 	  if [ -f $(RESULTS)/eco_round_$$round.skipped ]; then break; fi; \
+	  $(call eco_reroute,_$$round) || exit 1; \
 	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' do-6_report || exit 1; \
 	  round=$$((round + 1)); \
 	done )
+
+# A level whose eco section sets ECO_REROUTE_ITERATIONS routes each round's
+# result again in a session of its own (eco_reroute.tcl) before the round's
+# final report; eco_reroute,SUFFIX names its log after the round.
+ECO_REROUTE := $(shell sed -n 's/^export ECO_REROUTE_ITERATIONS *= *//p' $(CONFIG))
+eco_reroute = $(if $(ECO_REROUTE),$(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' run RUN_SCRIPT=$(COMMON)/eco_reroute.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_reroute$(1) > /dev/null && grep -h "FLW-0990" $(LOGS)/7_eco_reroute$(1).log,true)
 
 # abstract views for the top from the newest database, in build/LEVEL: the
 # LEF, then the Liberty of each corner in an OpenROAD session of its own

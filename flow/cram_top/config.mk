@@ -128,8 +128,10 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # fast view had put above the margin.
 export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 20
-# The round's route runs again on its own result while violations remain,
-# three passes at most (flow/common/eco.tcl): at c613967 the round's route
-# stood at 141 violations over its last seven iterations, and one more run
-# of the router on that database took them to 20 in its first iteration.
-export ECO_ROUTE_PASSES = 3
+# Each round's route runs again in a session of its own on the round's saved
+# database, with up to 40 iterations (flow/common/eco_reroute.tcl). At
+# eabd290 the round's route stood at 141 violations, and two more runs of the
+# router in the same session (ECO_ROUTE_PASSES = 3) went to 146 and 151; the
+# router run in a new session on a copy of the saved database of c613967
+# took 141 to 20 in its first iterations and to 4 after 40.
+export ECO_REROUTE_ITERATIONS = 40
