@@ -64,19 +64,18 @@ if {$corner eq "lef"} {
 
   # The writer covers every occupied layer up to the block's edge, pins
   # included, and the top's router keeps the wide-metal spacing from so wide
-  # an obstruction (the platform's LEF sets USEMINSPACING OBS OFF). Three
-  # kinds of opening come out of the obstructions, in database units:
-  # - the pin-edge bands outside the core, which the block keeps free of its
-  #   own wires on the layers beside the pin layer (global_place.tcl);
-  # - each pin on its own layer, with the layer's widest spacing around it:
-  #   covered, the top's router reached the allocator's west pins only
-  #   through other wires (three shorts at the top);
-  # - pieces thinner than the layer's pitch outside the core that hold no
-  #   shape of the block: the bloat of the core's edge left 0.023 um of M3
-  #   and M5 across each end of the replica's lane-pin bands.
-  # The block's own shapes that stand in an opening are put back as
-  # obstructions of their own size, except where they overlap a pin of
-  # their net.
+  # an obstruction (the platform's LEF sets USEMINSPACING OBS OFF). The
+  # obstruction is cut back to the core on every layer: the margin between
+  # core and die edge holds no cell, only the block's pins and the wires
+  # that reach them, and those wires and any other shape of the block there
+  # are put back as obstructions of their own size, except a pin's own wire
+  # within the pin's opening (the pin with the layer's widest spacing
+  # around it). With the margin obstructed, and only bands beside the pins
+  # and the pins themselves opened, the top's router left its last
+  # violations on the obstruction at the partitions' edges: M6 via landings
+  # above the allocator's M4 pins where its M6 pins keep M6 whole, and M3
+  # and M2 wires along its east edge beside the south-east corner, which no
+  # band reached (rebuilds at c613967 and eabd290).
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -89,36 +88,30 @@ if {$corner eq "lef"} {
     lassign $box bx0 by0 bx1 by1
     expr {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1}
   }
-  # SHAPE within PIN's width on the pin's track, and within the layer's wide
-  # spacing of it along the track
-  proc on_track {shape pin} {
-    upvar clear_of clear_of layer layer
-    set clear [dict get $clear_of $layer]
-    lassign $shape sx0 sy0 sx1 sy1
-    lassign $pin px0 py0 px1 py1
-    if {$px1 - $px0 >= $py1 - $py0} {
-      expr {$sy0 >= $py0 && $sy1 <= $py1 && $sx0 <= $px1 + $clear && $sx1 >= $px0 - $clear}
-    } else {
-      expr {$sx0 >= $px0 && $sx1 <= $px1 && $sy0 <= $py1 + $clear && $sy1 >= $py0 - $clear}
-    }
-  }
   proc overlaps {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
     expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
   }
-
-  set openings {}
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {![inside $rect $core_box]} {
-      dict lappend openings [[$box getTechLayer] getName] $rect
+  # SHAPE within PIN's width across the pin's track
+  proc on_track {shape pin} {
+    lassign $shape sx0 sy0 sx1 sy1
+    lassign $pin px0 py0 px1 py1
+    if {$px1 - $px0 >= $py1 - $py0} {
+      expr {$sy0 >= $py0 && $sy1 <= $py1}
+    } else {
+      expr {$sx0 >= $px0 && $sx1 <= $px1}
     }
   }
-  set bands [dict size $openings]
-  set pin_boxes {}
-  set clear_of {}
+  # the margin as four strips: west and east over the die's height, south
+  # and north between them
+  lassign $die_box dx0 dy0 dx1 dy1
+  lassign $core_box cx0 cy0 cx1 cy1
+  set margin [list [list $dx0 $dy0 $cx0 $dy1] [list $cx1 $dy0 $dx1 $dy1] \
+    [list $cx0 $dy0 $cx1 $cy0] [list $cx0 $cy1 $cx1 $dy1]]
+
+  # each pin's opening on its own layer, by net
+  set pin_openings {}
   set pins 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -128,12 +121,10 @@ if {$corner eq "lef"} {
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
         set clear [$layer getSpacing [expr {10 * $dbu}] [expr {10 * $dbu}]]
-        dict set clear_of [$layer getName] $clear
-        lassign $die_box dx0 dy0 dx1 dy1
-        dict lappend openings [$layer getName] [list [expr {max($dx0, [$box xMin] - $clear)}] \
-          [expr {max($dy0, [$box yMin] - $clear)}] [expr {min($dx1, [$box xMax] + $clear)}] \
-          [expr {min($dy1, [$box yMax] + $clear)}]]
-        dict lappend pin_boxes [[$bterm getNet] getName] [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend pin_openings [[$bterm getNet] getName] [list [$layer getName] \
+          [expr {max($dx0, [$box xMin] - $clear)}] [expr {max($dy0, [$box yMin] - $clear)}] \
+          [expr {min($dx1, [$box xMax] + $clear)}] [expr {min($dy1, [$box yMax] + $clear)}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         incr pins
       }
     }
@@ -144,7 +135,7 @@ if {$corner eq "lef"} {
   set edge_shapes {}
   proc edge_shape {layer net rect} {
     upvar core_box core_box edge_shapes edge_shapes
-    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && ![inside $rect $core_box]} {
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT} && ![inside $rect $core_box]} {
       dict lappend edge_shapes [$layer getName] [list $net $rect]
     }
   }
@@ -225,68 +216,43 @@ if {$corner eq "lef"} {
   }
 
   set cut 0
-  set dropped 0
   set kept 0
-  set joined 0
+  set clipped 0
   set output $head
   foreach layer $layers {
     lappend output "    LAYER $layer ;"
     set pieces [dict get $obs $layer]
-    if {[dict exists $openings $layer]} {
-      foreach hole [dict get $openings $layer] {
+    if {[[$tech findLayer $layer] getType] in {ROUTING CUT}} {
+      foreach hole $margin {
         set pieces [concat {*}[lmap piece $pieces {subtract_rect $piece $hole}]]
       }
       incr cut
     }
-    set pitch [[$tech findLayer $layer] getPitch]
-    set shapes [expr {[dict exists $edge_shapes $layer] ? [dict get $edge_shapes $layer] : {}}]
     foreach piece $pieces {
-      lassign $piece x0 y0 x1 y1
-      if {$pitch > 0 && min($x1 - $x0, $y1 - $y0) < $pitch && ![overlaps $piece $core_box]} {
-        set empty 1
-        foreach shape $shapes {
-          if {[overlaps [lindex $shape 1] $piece]} {
-            set empty 0
-            break
-          }
-        }
-        if {$empty} {
-          incr dropped
-          continue
-        }
-      }
       lappend output [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $piece {expr {$value / double($dbu)}}]]
     }
-    # the block's shapes inside the openings, except those of a pin's own net
-  # on the pin's track within its opening: such a wire enters the pin from
-  # the core, the obstruction stands on the track behind it, and another net
-  # could reach it only across the pin
-    if {[dict exists $openings $layer]} {
-      foreach shape $shapes {
-        lassign $shape net rect
-        set in_opening 0
-        foreach hole [dict get $openings $layer] {
-          if {[overlaps $rect $hole]} {
-            set in_opening 1
-            break
+    # the block's shapes in the margin; a pin's own wire on the pin's track
+    # loses the part within that pin's opening, where the top's wire joins it
+    set shapes [expr {[dict exists $edge_shapes $layer] ? [dict get $edge_shapes $layer] : {}}]
+    foreach shape $shapes {
+      lassign $shape net rect
+      set rest [list $rect]
+      if {[dict exists $pin_openings $net]} {
+        foreach opening [dict get $pin_openings $net] {
+          lassign $opening pin_layer ox0 oy0 ox1 oy1 px0 py0 px1 py1
+          if {$pin_layer eq $layer && [on_track $rect [list $px0 $py0 $px1 $py1]]} {
+            set rest [concat {*}[lmap piece $rest {subtract_rect $piece [list $ox0 $oy0 $ox1 $oy1]}]]
           }
         }
-        if {!$in_opening} {
+      }
+      if {[llength $rest] != 1 || [lindex $rest 0] ne $rect} {
+        incr clipped
+      }
+      foreach piece $rest {
+        if {[inside $piece $core_box]} {
           continue
         }
-        set joins_pin 0
-        if {[dict exists $pin_boxes $net]} {
-          foreach pin [dict get $pin_boxes $net] {
-            if {[lindex $pin 0] eq $layer && [on_track $rect [lrange $pin 1 end]]} {
-              set joins_pin 1
-            }
-          }
-        }
-        if {$joins_pin} {
-          incr joined
-          continue
-        }
-        lappend output [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {expr {$value / double($dbu)}}]]
+        lappend output [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $piece {expr {$value / double($dbu)}}]]
         incr kept
       }
     }
@@ -294,7 +260,7 @@ if {$corner eq "lef"} {
   set file [open $lef w]
   puts -nonewline $file [join [concat $output $tail] "\n"]
   close $file
-  puts "abstract: $bands layers with pin-edge bands, $pins pins opened, $cut layers cut, $dropped slivers dropped, $kept block shapes kept in the openings, $joined left open on their pins"
+  puts "abstract: obstruction cut back to the core on $cut layers, $pins pins, $kept pieces of the block's shapes in the margin kept as obstructions, $clipped shapes clipped at their pin"
   puts "abstract $lef from [file tail $::env(ABSTRACT_ODB)]"
   exit
 }
