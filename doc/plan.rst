@@ -550,9 +550,16 @@ A partition's signal pins are 0.8 um long, inside its 1.08 um margin. Along
 each pin edge the outer 0.6 um of the margin holds none of the partition's
 own wires on the layers beside the pin layer (M4 and M6 beside M5 pins, M3
 and M5 beside M4 and M6 pins), except within 2 um of the clock pin, and the
-partition's abstract leaves that band unobstructed. The top can then reach
-a pin from the side on those layers instead of only along the pin's own
-track.
+partition's abstract leaves the whole margin unobstructed on every layer:
+its obstruction covers the core, and the partition's own shapes in the
+margin (the wires that reach its pins, the rail and strap ends at the
+core's edge) stand in it as obstructions of their own size, except a pin's
+own wire within the pin's opening. The top can then reach a pin from the
+side or from above, and route along the partition's edge, against the
+partition's real geometry there. An abstract that opened only the bands and
+the pins left the top's last router violations on the allocator's
+obstruction: M6 via landings above its M4 pins, where its M6 pins keep M6
+in use, and M3 wires at its south-east corner, outside every band.
 
 Routing capacity
 ~~~~~~~~~~~~~~~~
