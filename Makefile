@@ -70,11 +70,12 @@ place:
 	$(FLOW) LEVEL=cram_alloc place abstract
 	$(FLOW) LEVEL=cram_top place
 
-# every level to GDS, partitions first, with their views
+# every level to GDS, partitions first, with their views; the top through
+# its fix stage (the last router violations on a partition's obstruction)
 route:
 	$(FLOW) LEVEL=cram_replica eco abstract
 	$(FLOW) LEVEL=cram_alloc eco abstract
-	$(FLOW) LEVEL=cram_top eco
+	$(FLOW) LEVEL=cram_top fix
 
 # hand-off sets of both revisions for integration (scripts/handoff.sh):
 # each level's routed database, GDS, netlist, parasitics and constraints,

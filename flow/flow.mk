@@ -74,7 +74,7 @@ ECO_INPUTS = $(RESULTS)/final.sha256 $(FUNC_SDC) $(COMMON)/eco.tcl \
 # other stages; the ECO stage reads the routing section as well as its own.
 # A section starts with a comment after a blank line, and comments and blank
 # lines are not hashed.
-STAGE_SECTIONS := |synthesis|floorplan|placement|clock tree|routing|eco|
+STAGE_SECTIONS := |synthesis|floorplan|placement|clock tree|routing|eco|route fix|
 config_sections = awk 'previous == "" && /^\# /{name = "|" substr($$0, 3) "|"; \
   skip = index("$(STAGE_SECTIONS)", name) && !index("|$(1)|", name)} \
   !skip && !/^\#/ && NF; {previous = $$0}' $(CONFIG)
@@ -169,6 +169,27 @@ eco_later_rounds = ( round=2; while [ $$round -le $(ECO_ROUNDS) ]; do \
 ECO_REROUTE := $(shell sed -n 's/^export ECO_REROUTE_ITERATIONS *= *//p' $(CONFIG))
 eco_reroute = $(if $(ECO_REROUTE),$(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' run RUN_SCRIPT=$(COMMON)/eco_reroute.tcl \
 	  RUN_LOG_NAME_STEM=7_eco_reroute$(1) > /dev/null && grep -h "FLW-0990" $(LOGS)/7_eco_reroute$(1).log,true)
+
+# The fix stage of a level whose configuration has a route fix section
+# (ROUTE_FIX_ITERATIONS): the last router violations on a partition's
+# obstruction, fixed on the final database (route_fix.tcl), from the newest
+# router report of the ECO stage; then the final report and GDS again. A
+# level without that section has nothing to do here.
+ROUTE_FIX := $(shell sed -n 's/^export ROUTE_FIX_ITERATIONS *= *//p' $(CONFIG))
+FIX_INPUTS = $(RESULTS)/eco.sha256 $(FUNC_SDC) $(COMMON)/route_fix.tcl $(COMMON)/route_retry.tcl
+
+.PHONY: fix
+fix: eco
+ifneq ($(ROUTE_FIX),)
+	@$(call stage,fix,$(RESULTS)/6_final.odb,$(FIX_INPUTS),routing|route fix,\
+	  report=$$(ls -t $(REPORTS)/7_eco_reroute_drc.rpt $(REPORTS)/7_eco_drc.rpt 2>/dev/null | head -1); \
+	  test -n "$$report" && \
+	  $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' run RUN_SCRIPT=$(COMMON)/route_fix.tcl RUN_LOG_NAME_STEM=7_route_fix \
+	    ROUTE_FIX_REPORT=$$report > /dev/null && \
+	  grep -h "FLW-0958" $(LOGS)/7_route_fix.log && \
+	  { test -f $(RESULTS)/route_fix.skipped || \
+	    { $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' do-6_report && $(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' do-gds; }; })
+endif
 
 # abstract views for the top from the newest database, in build/LEVEL: the
 # LEF, then the Liberty of each corner in an OpenROAD session of its own
