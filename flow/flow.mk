@@ -172,15 +172,21 @@ eco_reroute = $(if $(ECO_REROUTE),$(ORFS) 'DONT_USE_CELLS=$(DONT_USE)' run RUN_S
 
 # The fix stage of a level whose configuration has a route fix section
 # (ROUTE_FIX_ITERATIONS): the last router violations on a partition's
-# obstruction, fixed on the final database (route_fix.tcl), from the newest
-# router report of the ECO stage; then the final report and GDS again. A
-# level without that section has nothing to do here.
+# obstruction, fixed on the ECO stage's result (route_fix.tcl), from the
+# newest router report of the ECO stage; then the final report and GDS
+# again. It starts from the ECO stage's 6_1_fill, kept as 6_pre_fix
+# whichever fix ran on 6_1_fill since. A level without that section has
+# nothing to do here.
 ROUTE_FIX := $(shell sed -n 's/^export ROUTE_FIX_ITERATIONS *= *//p' $(CONFIG))
 FIX_INPUTS = $(RESULTS)/eco.sha256 $(FUNC_SDC) $(COMMON)/route_fix.tcl $(COMMON)/route_retry.tcl
 
 .PHONY: fix
 fix: eco
 ifneq ($(ROUTE_FIX),)
+	@if [ "$$(cat $(RESULTS)/pre_fix.sha256 2>/dev/null)" != "$$(cat $(RESULTS)/eco.sha256)" ]; then \
+	  for ext in odb sdc; do cp $(RESULTS)/6_1_fill.$$ext $(RESULTS)/6_pre_fix.$$ext || exit 1; done; \
+	  cp $(RESULTS)/eco.sha256 $(RESULTS)/pre_fix.sha256; \
+	fi
 	@$(call stage,fix,$(RESULTS)/6_final.odb,$(FIX_INPUTS),routing|route fix,\
 	  report=$$(ls -t $(REPORTS)/7_eco_reroute_drc.rpt $(REPORTS)/7_eco_drc.rpt 2>/dev/null | head -1); \
 	  test -n "$$report" && \

@@ -8,13 +8,20 @@
 # obstruction and the allocator's M6 supply strap (runs/cram_top_route.rst).
 #
 # For each such violation the layer above is closed, for this session only,
-# over the partition's core within ROUTE_FIX_REACH um of the violation, the
-# violating nets' wires are taken up, and the router routes them again from
-# their guides, so that their vias land where the layer below is open. The
+# over a strip of the partition's core along its nearest core edge,
+# ROUTE_FIX_REACH um wide and as long as that edge; the violating nets'
+# wires are taken up, and the router routes them again from their guides,
+# so that their vias land where the layer below is open. A closure of only
+# 0.5 um around each violation took merged_lanes[362] off one via there and
+# onto two more on the same M7 track, 0.085 um inside the edge. The
 # closures are taken out before the database is written: they only narrow
-# where the router may go.
+# where the router may go. Other nets' wires inside a closure are counted
+# and left to the router.
+#
+# The stage starts from the ECO stage's result, kept as 6_pre_fix (flow.mk),
+# and writes 6_1_fill.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+load_design 6_pre_fix.odb 6_pre_fix.sdc
 source [file join [file dirname [info script]] route_retry.tcl]
 source_env_var_if_exists PRE_DETAIL_ROUTE_TCL
 
@@ -110,15 +117,20 @@ foreach violation $violations {
   }
   lassign $rect x0 y0 x1 y1
   lassign $core cx0 cy0 cx1 cy1
-  set closure [list [expr {max($cx0, $x0 - $reach)}] [expr {max($cy0, $y0 - $reach)}] \
-    [expr {min($cx1, $x1 + $reach)}] [expr {min($cy1, $y1 + $reach)}]]
-  lassign $closure kx0 ky0 kx1 ky1
-  if {$kx0 >= $kx1 || $ky0 >= $ky1} {
-    incr other
-    continue
+  # the core edge nearest the violation, and the strip inside it
+  set edges [list west [expr {abs($x0 - $cx0)}] east [expr {abs($cx1 - $x1)}] \
+    south [expr {abs($y0 - $cy0)}] north [expr {abs($cy1 - $y1)}]]
+  set edge [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+  switch $edge {
+    west { set closure [list $cx0 $cy0 [expr {$cx0 + $reach}] $cy1] }
+    east { set closure [list [expr {$cx1 - $reach}] $cy0 $cx1 $cy1] }
+    south { set closure [list $cx0 $cy0 $cx1 [expr {$cy0 + $reach}]] }
+    north { set closure [list $cx0 [expr {$cy1 - $reach}] $cx1 $cy1] }
   }
-  lappend closures [odb::dbObstruction_create $block $above $kx0 $ky0 $kx1 $ky1]
-  lappend closed [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  if {$closure ni $closed} {
+    lappend closures [odb::dbObstruction_create $block $above {*}$closure]
+    lappend closed $closure
+  }
   foreach name $net_names {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $nets} {
@@ -133,7 +145,7 @@ foreach violation $unplaced {
   set covered 0
   foreach area $closed {
     lassign $area ax0 ay0 ax1 ay1
-    if {$x0 >= $ax0 && $x1 <= $ax1 && $y0 >= $ay0 && $y1 <= $ay1} {
+    if {$x0 >= $ax0 - $reach && $x1 <= $ax1 + $reach && $y0 >= $ay0 - $reach && $y1 <= $ay1 + $reach} {
       set covered 1
     }
   }
@@ -152,6 +164,36 @@ foreach name $nets {
     odb::dbWire_destroy $wire
   }
 }
+
+# other nets' wires on the closed layers inside the closures
+set crossing {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set s [odb::dbWirePathShape_shape_get $shape]
+      if {[$s isVia]} {
+        continue
+      }
+      foreach closure $closures {
+        set box [$closure getBBox]
+        if {[[$s getTechLayer] getName] eq [[$box getTechLayer] getName] && [$s xMin] < [$box xMax] && \
+            [$s xMax] > [$box xMin] && [$s yMin] < [$box yMax] && [$s yMax] > [$box yMin] && \
+            [$net getName] ni $crossing} {
+          lappend crossing [$net getName]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 958 "Route fix: [llength $crossing] other nets with wires inside the closures[expr {[llength $crossing] ? ": [join $crossing {, }]" : ""}]."
 
 set fix_report $::env(REPORTS_DIR)/7_route_fix_drc.rpt
 detailed_route_retry $fix_report [list -droute_end_iter $::env(ROUTE_FIX_ITERATIONS)]

@@ -138,11 +138,12 @@ export ECO_REROUTE_ITERATIONS = 40
 
 # route fix
 # The last router violations on a partition's obstruction are fixed on the
-# final database (flow/common/route_fix.tcl): for each, the layer above is
-# closed over the partition's core within 0.5 um of it, for that session
-# only, and the violating nets are routed again, up to 20 iterations. At
-# 6e53265 the ECO round's route and 40 more iterations in a session of their
-# own both ended at 20 violations, each an M6 wire of a top net from a via
-# off an M7 track over the allocator's core within 0.4 um of its edge.
+# ECO stage's result (flow/common/route_fix.tcl): for each, the layer above
+# is closed over a 0.5 um strip of the partition's core along its nearest
+# core edge, for that session only, and the violating nets are routed
+# again, up to 20 iterations. At 6e53265 the ECO round's route ended at 20
+# violations and 40 more iterations in a session of their own at 4, each an
+# M6 wire of a top net from a via off an M7 track over a partition's core
+# within 0.4 um of its edge.
 export ROUTE_FIX_REACH = 0.5
 export ROUTE_FIX_ITERATIONS = 20
