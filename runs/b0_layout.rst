@@ -620,3 +620,28 @@ with M1 to M6 and V1 to V5 differing, as in run 6. Scan shift
 (``scripts/scan_shift.sh cram_alloc`` on B0's netlist): SCAN PASS. The
 router's own report again ends at 21 violations, which sign-off's
 routing check and LVS do not find (not separated, as in run 6).
+
+Run 8: on the allocator rebuilt on a new machine (flow of c613967)
+-------------------------------------------------------------------
+
+The allocator was rebuilt from the committed files once more
+(``runs/cram_alloc_route.rst``) and signed off; ``make b0-synth
+b0-layout`` (two threads) then patched it::
+
+  [INFO DRT-0199]   Number of violations = 21.   (its last iterations)
+  [INFO FLW-0971] B0: 64722 cells, every master and place as in A0.
+
+Whole sign-off (``signoff run signoff/cram_alloc_b0.toml -j 3 --record``)::
+
+  SIGNOFF PASS cram_alloc_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is unchanged by the run (figures of run 7). GDS XOR
+against A0 (``$PYTHON_EXE scripts/gds_xor.py`` on the two final GDS)::
+
+  layers differing outside the front end: M1 drawing (19/0), M2 drawing (20/0), V1 drawing (21/0), V2 drawing (25/0), M3 drawing (30/0), V3 drawing (35/0), M4 drawing (40/0), V4 drawing (45/0), M5 drawing (50/0), V5 drawing (55/0), M6 drawing (60/0)
+  gds_xor: PASS no front-end layer differs (36 layers compared in 75 s)
+
+Scan shift of B0's routed netlist: SCAN PASS. ``make b0-views`` wrote the
+B0 allocator's views with the abstract of 6e53265; its LEF equals A0's.
+The router's own report ends at 21 violations, which sign-off's routing
+check and LVS do not find (not separated, as in runs 6 and 7).

@@ -397,3 +397,21 @@ replicas' three were within its reach; the allocator's (its M6 edges)
 remain, as read above and in ``runs/cram_top_route.rst``. The comment is
 an input of every level's placement stamp and is left as it is until the
 next change there.
+
+Rebuild on a new machine (flow of c613967, abstract of 6e53265)
+----------------------------------------------------------------
+
+Rebuilt from the committed files (eight threads): synthesis 62 s,
+floorplan 70 s, placement 241 s, clock tree 51 s, route 2,198 s, final
+109 s, ECO 1,050 s. Its abstract opens the whole margin (6e53265): 9,369
+pieces of its own shapes kept there, ``check_abstract`` 1,367 pin
+shapes, 0 blocked, 36 within the wide spacing of a shape. Whole
+sign-off (``signoff run signoff/cram_alloc.toml -j 3 --record``)::
+
+  SIGNOFF PASS cram_alloc: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is unchanged by the run (setup +0.9 ps, hold +10.0
+ps, as at c613967). Scan shift passes. B0 on this database: ``make
+b0-layout`` and ``signoff run signoff/cram_alloc_b0.toml -j 3 --record``
+end in SIGNOFF PASS (28 checks, ``runs/b0_layout.rst``), and ``make
+b0-views`` writes a B0 LEF equal to A0's.

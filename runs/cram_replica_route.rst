@@ -443,3 +443,20 @@ Whole sign-off (``signoff run signoff/cram_replica.toml -j 3 --record
 The recorded figures equal those of f042992 in ``runs/signoff.csv``
 (setup +37.1 ps, hold +5.4 ps, cell area 1,678.9 um2); the band on M6
 changed no figure that sign-off records.
+
+Rebuild on a new machine (flow of c613967, abstract of 6e53265)
+----------------------------------------------------------------
+
+The build folder was gone again, and the replica was rebuilt from the
+committed files (four threads): synthesis 41 s, floorplan 57 s,
+placement 109 s, clock tree 29 s, route 1,052 s, final 64 s, ECO 470 s.
+Its abstract now opens the whole margin (``flow/common/abstract.tcl`` of
+6e53265, which no stage stamp of the replica reads): 7,527 pieces of its
+own shapes kept in the margin, ``check_abstract`` 1,340 pin shapes, 0
+blocked. Whole sign-off (``signoff run signoff/cram_replica.toml -j 3
+--record``, signoff 1.6d)::
+
+  SIGNOFF PASS cram_replica: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is unchanged by the run: every recorded figure
+equals that of c613967. Scan shift of the routed netlist passes.
