@@ -96,7 +96,7 @@ B0_TOP_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(
 
 b0-top: b0-views
 	@test -f $(A0_TOP_RESULTS)/6_final.odb || { echo "b0-top: no A0 top $(A0_TOP_RESULTS)/6_final.odb" >&2; exit 1; }
-	rm -rf $(B0_TOP) && mkdir -p $(B0_TOP_RESULTS)
+	rm -rf $(B0_TOP) && mkdir -p $(B0_TOP_RESULTS) $(B0_TOP)/logs/asap7/cram_top/b0 $(B0_TOP)/reports/asap7/cram_top/b0
 	for ext in odb def v spef sdc; do cp $(A0_TOP_RESULTS)/6_final.$$ext $(B0_TOP_RESULTS) || exit 1; done
 	$(B0_TOP_ORFS) ADDITIONAL_GDS="$(CURDIR)/build/cram_replica/cram_replica.gds $(B0_RESULTS)/6_final.gds" do-gds
 	@test -s $(B0_TOP_RESULTS)/6_final.gds || { echo "b0-top: no GDS written" >&2; exit 1; }
