@@ -1646,6 +1646,71 @@ module cram_tb;
     expect_status(4, model.counter_now[2], "UPDATES after ring reset");
   endtask
 
+  // counters across their top bits
+
+  event counter_preload;
+  bit [31:0] preload_value = 0;
+  bit preload_done = 0;
+
+  // counter_carry_tb answers counter_preload by writing the three counters
+  task automatic preload_counters(bit [31:0] value);
+    @(negedge clk);
+    preload_value = value;
+    preload_done = 0;
+    -> counter_preload;
+    #(period_ns * 0.1);
+    check(preload_done, "counters not preloaded: this test runs only under counter_carry_tb");
+    for (int counter = 0; counter < 3; counter++) begin
+      model.counter_now[counter] = value;
+      model.history[counter].add($realtime, value);
+    end
+  endtask
+
+  // one request of one pass and one update each
+  task automatic counter_events(bit [8:0] pool [$], int count);
+    for (int k = 0; k < count; k++) begin
+      send_request(request_exact({pool[k]}, 0));
+      send_update(pool[k + 1], 0);
+    end
+    wait_updates();
+    wait_requests();
+  endtask
+
+  // the model counts without bound, the registers modulo 2^32
+  task automatic expect_counters(bit [31:0] expected, string what);
+    for (int counter = 0; counter < 3; counter++) begin
+      if (model.counter_now[counter] >= 64'h1_0000_0000) begin
+        model.counter_now[counter] -= 64'h1_0000_0000;
+        model.history[counter].add($realtime, model.counter_now[counter]);
+      end
+      check(model.counter_now[counter] == expected,
+            $sformatf("counter model at %0d, expected %h %s", model.counter_now[counter], expected, what));
+    end
+    ring_cycles(20);
+    expect_status(2, expected, {"WARPS ", what});
+    expect_status(3, expected, {"PASSES ", what});
+    expect_status(4, expected, {"UPDATES ", what});
+  endtask
+
+  task automatic run_counter_carry();
+    bit [8:0] pool [$];
+    pick_lines(pool, 4, -1);
+    fill(pool);
+    wait_requests();
+
+    preload_counters(32'h7fff_fffe);
+    counter_events(pool, 1);
+    expect_counters(32'h7fff_ffff, "one event below the carry into bit 31");
+    counter_events(pool, 2);
+    expect_counters(32'h8000_0001, "after the carry into bit 31");
+
+    preload_counters(32'hffff_fffe);
+    counter_events(pool, 1);
+    expect_counters(32'hffff_ffff, "at all ones");
+    counter_events(pool, 2);
+    expect_counters(32'h0000_0001, "after the wrap to zero");
+  endtask
+
   // ring registers and forwarding
 
   task automatic run_ring();
@@ -1807,6 +1872,7 @@ module cram_tb;
       "stream": run_stream();
       "hold": run_hold();
       "core_reset": run_core_reset();
+      "counter_carry": run_counter_carry();
       "ring_reset": run_ring_reset();
       "ring": run_ring();
       "refill": run_refill();
