@@ -69,4 +69,12 @@ cram_alloc_route   alloc     sign-off  c613967    +0.9      0            +10.0  
 b0_layout          alloc B0  sign-off  c613967    +1.0      0            +9.9         --           0       4,118.7, run 7, A0 of c613967, PASS
 cram_top_route     top       route     c613967    -1.9      --           +7.8         0            3 rt    route-stage repairs; extracted before ECO
 cram_top_route     top       ECO       c613967    +2.8      --           +18.1        0            141 rt  ECO's own extraction; DRT-1231 retry
+cram_replica_route replica   sign-off  6e53265    +37.1     0            +5.4         0            0       1,678.9, new machine, PASS
+cram_alloc_route   alloc     sign-off  6e53265    +0.9      0            +10.0        0            0       4,118.7, new machine, PASS
+b0_layout          alloc B0  sign-off  6e53265    +1.0      0            +9.9         --           0       run 8, XOR clean, PASS
+cram_top_route     top       route     6e53265    --        --           --           0            22 rt   margins open in the abstracts
+cram_top_route     top       ECO       6e53265    +8.5      --           +8.8         0            4 rt    own extraction; reroute 20 to 4
+cram_top_route     top       fix       cdcb8bb    --        --           --           0            0       M7 strip closure, 4 to 0
+cram_top_route     top       sign-off  cdcb8bb    +5.3      0            +9.0         0            0       1,558.9, IR 1.86%, PASS
+cram_top_route     top       flat      cdcb8bb    -2.8      -2.8         +19.7        --           --      ret_data[985]; skew 78.0 ps SS
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================

@@ -13,8 +13,8 @@ synth = "$a0/1_2_yosys.v"
 odb = "$b0/6_final.odb"
 gds = "$b0/6_final.gds"
 
-# B0 changes no cell, connection or wire of the top
-[frozen]
-start = "$a0/6_final.odb"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+# No [frozen] table: B0 leaves the top's database as A0's, a copy of the same
+# file (b0-top), and sign-off refuses a frozen start equal to the final
+# layout. The metal-only change is judged at the allocator
+# (cram_alloc_b0.toml), and the top's GDS is compared with A0's by
+# scripts/gds_xor.py.

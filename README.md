@@ -9,11 +9,11 @@ three levels: the top `cram_top`, the allocator partition `cram_alloc` and
 the replica partition `cram_replica` (four instances). It is built for ASAP7
 at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![cram_top routed](runs/img/cram_top_route_eabd290.png)
+![cram_top routed](runs/img/cram_top_final_cdcb8bb.png)
 
-The picture is the top's final-stage database before its ECO round,
-rebuilt with the flow of commit eabd290 on the partitions rebuilt and
-signed off at c613967 (`runs/cram_top_route.rst`): the four replicas around the
+The picture is the top's final database after its ECO and fix stages,
+built with the flow of commit cdcb8bb on the partitions rebuilt and signed
+off at 6e53265 (`runs/cram_top_route.rst`): the four replicas around the
 spine, the allocator at the north-west, the lane merge in the spine in
 columns at its bits' heights, the return register in its fence in the
 return region, and the ring node at the spine's foot.
@@ -21,19 +21,17 @@ return region, and the ring node at the spine's foot.
 ## Targets and results
 
 Each row names the run that made its figure, and `runs/runs.rst` gives
-each run's commit. The partitions' figures come from their whole sign-off
-runs on a rebuild from the committed files at commit c613967 (the build
-folder was lost with the machine), which end in SIGNOFF PASS for
-`cram_replica`, `cram_alloc` and the B0 allocator with the same figures
-as at f042992. The top was rebuilt inside make on those views at c613967
-("rebuild" below: route stage with the flow's repairs, ECO round) and
-again from floorplan at eabd290 after a netlist name clash that sign-off
-found; that second rebuild's ECO round ended at 151 router violations,
-so the top is not signed off. Figures marked "f042992"
-and "f96d9a7" come from earlier builds of the top. Function figures come from the
-partitions' whole sign-off runs, which run the bench at the top with each
-partition in place. Every figure that rests on the SRAM's typical-only
-view is an estimate.
+each run's commit. Every level was rebuilt from the committed files on a
+new machine: the partitions at the flow of c613967 with the abstracts of
+6e53265, the top at cdcb8bb (`signoff/` and the bench as at 3d50938).
+`cram_replica`, `cram_alloc`, the B0 allocator and `cram_top` end in
+SIGNOFF PASS in whole runs; the partitions' recorded figures equal those of
+c613967 and f042992. `make flat` misses setup by 2.8 ps at one output of
+the top, so the design is not yet signed off as a whole. Figures marked
+"f96d9a7" or "f042992" come from earlier builds. Function figures come from
+the whole sign-off runs, which run the bench at the top with each partition
+in place. Every figure that rests on the SRAM's typical-only view is an
+estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,20 +40,20 @@ view is an estimate.
 | RTL line and branch coverage | 90% | 100% / 100% (A0); B0 allocator 158/158 lines, 33/33 branches | same, coverage; `make b0-function` |
 | mutants caught | 85% all, 70% control | 96.7% (A0); B0 allocator 30/30, 20/20 control | same, mutants; `make b0-function` |
 | size | about 109,000 cells (estimate) | about 93,200 (replica 12,833 x 4 placed, allocator 28,981, top 12,582 in the first pass) | `doc/plan.rst`, Cell counts; sign-off figures |
-| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | `runs/cram_replica_route.rst`, rebuild of c613967 (figures as at f042992) |
-| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild of c613967 (figures as at f042992) |
-| cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks on A0 of c613967 (as on A0 of f042992): setup +1.0 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; GDS XOR: no front-end difference; scan shift passes; the router's own report ends at 21 where sign-off's routing check and LVS find none (listed) | `runs/b0_layout.rst`, run 6 |
-| cram_top, whole sign-off | SIGNOFF PASS | rebuild of c613967: route stage 3 router violations, ECO round met timing on its extraction (setup +2.8 ps, hold +18.1 ps, 0 slew) but its router ended at 141 violations, and sign-off's crossings check refused the netlist (a wire and a cell of one name, fixed at eabd290); rebuild of eabd290: ECO round met timing on its extraction and ended at 151 router violations, not signed off; f042992, route stage (`--only routing,lvs,slack,electrical,clocks`): setup met at every corner, LVS no short, clocks pass; hold -5.0 ps at SS and -1.3 ps at FF (3 endpoints), slew 219 pins over (469.9 ps), 10 router violations; the ECO round and whole sign-off were running or not yet run; f96d9a7 after its ECO round: SIGNOFF FAIL, 23 pass, setup -21.9 ps from `rst_n`, slew 4 pins, routing 30, LVS 3 shorts | `runs/cram_top_route.rst` |
-| cram_top global route | no overflow | rebuilds of c613967 and eabd290: 0 after 16 iterations, and none after the route stage's repairs; f042992: 0 after 17 iterations (240 in f96d9a7, where the abstracts covered every partition pin on its own layer) | `runs/cram_top_groute.rst`, zero overflow; congestion map `runs/img/cram_top_groute_f042992.png` |
-| routing violations, DRC, LVS | clean | replica, allocator and B0 allocator clean; top rebuilds of c613967 and eabd290, route stage: 3 router violations, all at the allocator's edges (M6 kept whole between its M6 pins), after the ECO round of c613967: 141; f042992, route stage: 10 router violations, each a top wire on a partition's obstruction at its edge, none between nets, LVS no short (f96d9a7 after its ECO round: 30, 3 shorts) | route records |
+| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | `runs/cram_replica_route.rst`, rebuild on a new machine (6e53265; figures as at c613967) |
+| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild on a new machine (6e53265; figures as at c613967) |
+| cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks on A0 of 6e53265: setup +1.0 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; GDS XOR: no front-end difference; scan shift passes; the router's own report ends at 21 where sign-off's routing check and LVS find none (listed) | `runs/b0_layout.rst`, run 8 |
+| cram_top, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +5.3 ps at SS (`req_index[138]` into `u_alloc`), output setup +18.7 ps, hold +9.0 ps at FF, port-register skew 49.6 ps, clock skew 72.9 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean | `runs/cram_top_route.rst`, flow of cdcb8bb |
+| cram_top global route | no overflow | 0 after 9 iterations on the abstracts with open margins (16 before, at c613967) | `runs/cram_top_route.rst`; congestion map `runs/img/cram_top_groute_f042992.png` (earlier build) |
+| routing violations, DRC, LVS | clean | every level clean in its sign-off; top: route stage 22, ECO round 20, its route in a session of its own 4, fix stage 0 | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
-| SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2% (first pass, placed); top 0.2% of 11,987 cells (f96d9a7, final database) | `scripts/targets.sh` |
+| SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2% (first pass, placed); top 0.4% of 12,365 cells (cdcb8bb, final database) | `scripts/targets.sh` |
 | SRAM power at full read rate | at most 3.5 mW each | 3.25 and 3.35 mW (estimate) | `scripts/targets.sh cram_replica` |
-| static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (VSS; VDD 0.81%; sign-off ir of f96d9a7 after its ECO round; first pass 20.1%) | sign-off ir; `runs/cram_top_route.rst`, map `runs/img/cram_top_ir.png` |
-| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top of f96d9a7 after its ECO round (final database): 93 clusters, 4.92%, reach 13.69 um, no spare input off its tie, every spare flip-flop on a local leaf (check passes) | placement logs, `scripts/targets.sh cram_top` |
-| clock insertion and skew, flat | at most 595 ps, 100 ps | f96d9a7 after its ECO round: 558.5 ps, skew 70.5 ps slow, 64.9 ps fast (pass); not run on the rebuild | `make flat`; `runs/cram_top_route.rst` |
-| flat setup and hold, both modes | no negative slack | f96d9a7 after its ECO round: setup -47.9 ps at SS in func from `rst_n` into `u_alloc/grant_select[28]`, hold +3.2 ps, shift mode and fast corner pass; not run on the rebuild (reset trunk: slew at the allocator's pin 166 to 47 ps at placement) | `make flat` |
-| scan | every flip-flop on a chain of at most 200, shift through every chain | routed netlists of the top of f96d9a7 and its partitions: 74 chains, 11,412 flip-flops (369 spares), all shift | `make scan-shift`; `runs/cram_top_route.rst` |
+| static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (13.0 mV; sign-off ir of cdcb8bb) | sign-off ir; map `runs/img/cram_top_ir.png` (f96d9a7) |
+| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top of cdcb8bb (final database): 93 clusters, 4.79%, reach 13.93 um, no spare input off its tie, every spare flip-flop on a local leaf (check passes) | placement logs, `scripts/targets.sh cram_top` |
+| clock insertion and skew, flat | at most 595 ps, 100 ps | cdcb8bb: 564.5 ps, skew 78.0 ps at SS (pass) | `make flat`; `runs/cram_top_route.rst` |
+| flat setup and hold, both modes | no negative slack | cdcb8bb: setup -2.8 ps at SS in func at `ret_data[985]` (its output budget against a `u_replica2` register's clock, derated flat), across partitions +2.9 ps; hold +19.7 ps; fast corner and shift mode pass | `make flat` |
+| scan | every flip-flop on a chain of at most 200, shift through every chain | routed netlists of the top of cdcb8bb and its partitions: 74 chains, 11,412 flip-flops (369 spares), all shift | `make scan-shift`; `runs/cram_top_route.rst` |
 
 ## What is closed and what is open
 
@@ -68,12 +66,11 @@ run, the constraints of every level and mode, the proof that the allocator
 never asserts the lane selects that the top ties low
 (`scripts/prove_constant_selects.sh`), the warp-queue depth decision,
 revision B0's RTL, bench and function sign-off as patches on a copy of the
-sources (`eco/b0`), both partitions and the B0 allocator: `cram_replica`,
-`cram_alloc` and `cram_alloc_b0` end in SIGNOFF PASS in whole runs (both
-modes, SS, TT and FF) on their rebuild from the committed files at
-c613967, with their figures recorded in `runs/signoff.csv` (equal to
-those of f042992), and the top's global route, which reaches
-zero overflow on the partitions' new abstracts.
+sources (`eco/b0`), and every level's whole sign-off: `cram_replica`,
+`cram_alloc`, `cram_alloc_b0` and `cram_top` end in SIGNOFF PASS in whole
+runs (both modes, SS, TT and FF) on the rebuild from the committed files,
+with their figures recorded in `runs/signoff.csv`. The top's own checks
+(scan shift, targets, spares) pass on its final database.
 
 RTL freeze is declared at commit 220ecda. Since then `rtl/cram_top.v` ties
 the replicas' selects of lanes below their index low, which the sign-off
@@ -81,34 +78,29 @@ constrained and crossings checks called for; B0 changes no file of `rtl/`.
 
 Open, with figures and causes in `signoff/pending` and the run records:
 
-- the top: rebuilt from the committed files at c613967, its route stage
-  (now with the flow's slew, setup and hold repairs on the global route)
-  reached zero overflow and left 3 router violations, all at the
-  allocator's edges, where its abstract keeps M6 whole between its M6
-  pins; its ECO round took 35 minutes (3 h 21 min before) and met timing
-  on its own extraction, but its router stood at 141 violations after a
-  DRT-1231 retry, and sign-off's crossings check refused the netlist
-  (the reset trunk's nets carried their buffers' names). The trunk's
-  net names are fixed (eabd290). The rebuild on that ended its ECO round
-  (61 minutes) with timing met on its own extraction (setup +2.8 ps, hold
-  +18.1 ps, 0 slew) and 151 router violations: the round's route run
-  again in the same session (6e6cbc1, ECO_ROUTE_PASSES) went 141, 146,
-  151, where a separate router session on a copy of the round's saved
-  database took 141 to 4 in 40 iterations, all 4 at the allocator's
-  edges. The next step is that route as a stage of its own on the saved
-  database, and the allocator's edge class; the whole sign-off, `make
-  flat` and the own checks of this top have not run;
-- flat timing: on the top of f96d9a7, setup -47.9 ps at SS from `rst_n`
-  into the allocator; the reset trunk is the fix in the rebuild, not yet
-  read;
-- the top in B0 (`make b0-top`, `signoff/cram_top_b0.toml`), the hand-off
-  sets (`make handoff`) and release 1.0, which read the rebuilt top;
+- flat timing (`make flat`) misses setup by 2.8 ps at SS at one endpoint,
+  the output `ret_data[985]`, whose budget is timed against the clock at a
+  register of `u_replica2`: flat timing derates that clock's early arrival
+  through the replica's own tree, where the top's sign-off reads the
+  replica's view and has +18.7 ps. A larger setup margin in the top's ECO
+  round is the next change, with its sign-off again;
+- the top in B0 (`make b0-top`, `signoff/cram_top_b0.toml`): its whole
+  sign-off was running when this was written; the GDS XOR of the B0 top
+  against A0's finds no front-end difference (M1 to M6 differ, inside the
+  allocator);
+- the hand-off sets (`make handoff`) and release 1.0 have not run;
 - the B0 allocator's router report ends at 21 violations that sign-off's
   routing check and LVS do not find; which is right was not separated;
+- the mutants check's one survivor, bit 26 of the ring node's update
+  counter, stays in the sign-off's count: its bench would have to write
+  into the design, which the design check refuses, so the case that kills
+  it (`+test=counter_carry`, `runs/mutant_ring_counters.rst`) runs under a
+  top of its own in `tb/run.sh` only;
 - the architecture changes of this pass (interleaved slots, pin bands,
   clock budget, reset pin at the spine's foot and its trunk, narrow M7
-  straps, M7 out of the router's transition-layer halving, pins opened in
-  the abstracts) have not had an outside review.
+  straps, M7 out of the router's transition-layer halving, partition
+  margins opened in the abstracts, the top's fix stage) have not had an
+  outside review.
 
 No locked limit was found to misstate the requirements.
 
@@ -118,11 +110,12 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It passed on a clean checkout of commit 09596d5 with an empty HOME (19
-checks passed, none failed, about 15 minutes), as it did on c613967,
-f816622, adc7130, ee19d11, f48043b, cc18511, 413360b, 6d5add8 and
-a3dc06d; the later commits change run records, `signoff/pending` and the
-README, none of which CI runs.
+It passed on a clean checkout of commit cdcb8bb with an empty HOME (19
+checks passed, none failed, about 15 minutes), as it did on 6e53265,
+09596d5, c613967, f816622, adc7130, ee19d11, f48043b, cc18511, 413360b,
+6d5add8 and a3dc06d. Later commits change the bench (a case under a top of
+its own, which CI's bench does not run), B0's top configuration, run
+records, `signoff/pending` and the README.
 It runs `signoff run
 signoff/cram_top.toml --only lock,design,bench,coverage,mutants`,
 the four-state Icarus run, the proof of the constant lane selects, the test
@@ -136,7 +129,7 @@ Other targets, outside CI:
 
 | target | what it does |
 |---|---|
-| `make route` | every level to GDS, partitions first, each with its ECO stage and views |
+| `make route` | every level to GDS, partitions first, each with its ECO stage and views, the top with its fix stage |
 | `make signoff` | `make route`, then `signoff run` on every level and the project's own checks |
 | `make own-checks` | scan shift simulation, utilization, Vt mix, spares and SRAM power, four-state run, flat timing |
 | `make handoff` | the hand-off sets of A0 and B0 in `build/handoff/a0` and `b0` (`scripts/handoff.sh`): each level's routed database, GDS, netlist, SPEF and SDC, the top's LEF and Liberty of each corner, the sign-off reports, the spare maps and B0's GDS XOR; not yet run |
@@ -144,14 +137,20 @@ Other targets, outside CI:
 | `make place`, `make bench`, `make four-state` | placement of every level, the bench alone, the four-state run |
 | `make constant-selects` | the induction proof that the allocator never asserts the selects that the top ties low |
 | `make b0-src`, `make b0-bench`, `make b0-function` | revision B0: the sources copied to `build/b0/src` and patched from `eco/b0`, its bench, and its function sign-off (`signoff/cram_alloc_b0.toml`) |
-| `make b0-synth`, `make b0-layout`, `make b0-views`, `make b0-top` | B0's netlist for equivalence, its metal-only layout on A0's allocator, the B0 allocator's views, and the top streamed with it (`signoff/cram_top_b0.toml`; not yet run) |
+| `make b0-synth`, `make b0-layout`, `make b0-views`, `make b0-top` | B0's netlist for equivalence, its metal-only layout on A0's allocator, the B0 allocator's views, and the top streamed with it (`signoff/cram_top_b0.toml`) |
 
 Flow stages of one level: `make -f flow/flow.mk LEVEL=cram_replica route`
 (stages synth, floorplan, place, cts, route, final, eco; each reruns only
 when the content of what it reads changes). Each level runs at a fixed
 thread count (replica 4, allocator 8, top 12), so that a run repeats. The
 ECO stage runs up to two rounds: the second starts from the first one's
-extracted result and stops at once when nothing misses there.
+extracted result and stops at once when nothing misses there. At the top,
+each round's route runs again in a session of its own
+(`flow/common/eco_reroute.tcl`), and a fix stage (`make -f flow/flow.mk
+LEVEL=cram_top fix`, `flow/common/route_fix.tcl`) then routes again the
+nets of any router violation on a partition's obstruction, with the layer
+above closed over a strip along that partition's core edge for the
+session.
 
 Tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the
