@@ -72,8 +72,10 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        (``eco/b0/rtl.patch``) changes only the D input of ``u_spare`` bit
        0, and ``+test=b0`` reads its ``STATUS`` bit over the ring
        (``runs/b0_function.rst``); the B0 allocator is signed off (run 6
-       of ``runs/b0_layout.rst``). The top in B0 and its sign-off are not
-       built.
+       of ``runs/b0_layout.rst``). The top in B0 ends in SIGNOFF PASS on
+       the A0 top of cdcb8bb with the B0 allocator's views, which times
+       this route at every corner (setup +5.3 ps and hold +9.0 ps at
+       their worst elsewhere; ``runs/b0_layout.rst``, the top in B0).
    * - R5
      - Spare flip-flops with SE and SI tied are on no chain, so the pass
        counters that B0 builds from them leave the block without full scan.
@@ -85,7 +87,7 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        netlists of every level (393 spares on chains at the top, with
        both partitions). B0 takes spare flip-flops of the allocator as
        pass counts (``runs/b0_function.rst``); the scan shift run of the
-       B0 allocator's routed netlist (runs 5 and 6 of
+       B0 allocator's routed netlist (runs 5 to 8 of
        ``runs/b0_layout.rst``) passes with all 3,471 flip-flops on chains,
        its 108 spares among them.
    * - R6
@@ -169,7 +171,9 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        burst it loses a pass only after the third line is taken. The A0
        RTL and a decision on the warp in stage 2 both fail it
        (``runs/b0_function.rst``). The B0 runs of the Murphi models
-       (``ordering_b0``, ``pipeline_b0``).
+       (``ordering_b0``, ``pipeline_b0``). The bench check of the whole
+       B0 sign-offs runs the same case: ``cram_alloc_b0`` (run 8 of
+       ``runs/b0_layout.rst``) and ``cram_top_b0`` (the top in B0).
    * - S3
      - Under a full-rate update stream of one parity the queue settles at
        three lines and updates keep priority, so B0 Change 1 does not bound
@@ -180,7 +184,9 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
      - ``+test=stream`` in A0, and in the B0 bench, where the case of
        ``pipeline_b0_stream`` has the warp ahead of the updates keep its
        even slots and the two requests behind them wait until the stream
-       pauses (``runs/b0_function.rst``).
+       pauses (``runs/b0_function.rst``); in the bench check of the whole
+       B0 sign-offs of run 8 and of the top in B0
+       (``runs/b0_layout.rst``).
    * - L1
      - At 0.133 um\ :sup:`2` a cell, the synthesized allocator fills a
        100 x 42 um partition to about 96%.

@@ -645,3 +645,37 @@ Scan shift of B0's routed netlist: SCAN PASS. ``make b0-views`` wrote the
 B0 allocator's views with the abstract of 6e53265; its LEF equals A0's.
 The router's own report ends at 21 violations, which sign-off's routing
 check and LVS do not find (not separated, as in runs 6 and 7).
+
+The top in B0 (on the A0 top of cdcb8bb)
+----------------------------------------
+
+``make b0-views b0-top`` wrote the B0 allocator's views (its LEF equal to
+A0's) and streamed A0's routed top, unchanged, with the B0 allocator's
+layout. The first ``make b0-top`` stopped at the GDS merge, whose log
+folder did not exist; the target now makes it (76c8979).
+
+The first whole sign-off of the B0 top failed on its ``[frozen]`` table
+alone::
+
+  SIGNOFF FAIL cram_top_b0 (not signed off): 29 passed; failed: frozen
+  frozen/run: frozen.start is the final layout itself
+
+B0 leaves the top's database as A0's (``b0-top`` copies the file), so a
+frozen table at the top compares a layout with itself, which sign-off
+refuses. The table was taken out of ``signoff/cram_top_b0.toml``, with
+the reason there: the metal-only change is judged by the allocator's
+``[frozen]`` table (run 8 above), and the top's GDS by the XOR below.
+The whole run again (``signoff run signoff/cram_top_b0.toml -j 8
+--record``)::
+
+  SIGNOFF PASS cram_top_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +5.3 ps at SS and hold +9.0 ps at FF, as A0's top. GDS XOR of
+the B0 top against A0's (``$PYTHON_EXE scripts/gds_xor.py`` on the two
+top GDS)::
+
+  layers differing outside the front end: M1 drawing (19/0), M2 drawing (20/0), V1 drawing (21/0), V2 drawing (25/0), M3 drawing (30/0), V3 drawing (35/0), M4 drawing (40/0), V4 drawing (45/0), M5 drawing (50/0), V5 drawing (55/0), M6 drawing (60/0)
+  gds_xor: PASS no front-end layer differs (44 layers compared in 172 s)
+
+The differing polygons (3,348 on M2, 2,798 on M3) lie in the allocator's
+patch; no layer above M6 differs. ``make flat`` was not run on B0.

@@ -24,7 +24,7 @@ Each row names the run that made its figure, and `runs/runs.rst` gives
 each run's commit. Every level was rebuilt from the committed files on a
 new machine: the partitions at the flow of c613967 with the abstracts of
 6e53265, the top at cdcb8bb (`signoff/` and the bench as at 3d50938).
-`cram_replica`, `cram_alloc`, the B0 allocator and `cram_top` end in
+`cram_replica`, `cram_alloc`, `cram_top` and both B0 levels end in
 SIGNOFF PASS in whole runs; the partitions' recorded figures equal those of
 c613967 and f042992. `make flat` misses setup by 2.8 ps at one output of
 the top, so the design is not yet signed off as a whole. Figures marked
@@ -44,6 +44,7 @@ estimate.
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild on a new machine (6e53265; figures as at c613967) |
 | cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks on A0 of 6e53265: setup +1.0 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; GDS XOR: no front-end difference; scan shift passes; the router's own report ends at 21 where sign-off's routing check and LVS find none (listed) | `runs/b0_layout.rst`, run 8 |
 | cram_top, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +5.3 ps at SS (`req_index[138]` into `u_alloc`), output setup +18.7 ps, hold +9.0 ps at FF, port-register skew 49.6 ps, clock skew 72.9 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean | `runs/cram_top_route.rst`, flow of cdcb8bb |
+| cram_top B0, whole sign-off | SIGNOFF PASS | PASS, 29 checks on A0's top of cdcb8bb with the B0 allocator: setup +5.3 ps, hold +9.0 ps; no `[frozen]` table (the top's database is A0's, which sign-off refuses to compare with itself); GDS XOR against A0's top: no front-end difference | `runs/b0_layout.rst`, the top in B0 |
 | cram_top global route | no overflow | 0 after 9 iterations on the abstracts with open margins (16 before, at c613967) | `runs/cram_top_route.rst`; congestion map `runs/img/cram_top_groute_f042992.png` (earlier build) |
 | routing violations, DRC, LVS | clean | every level clean in its sign-off; top: route stage 22, ECO round 20, its route in a session of its own 4, fix stage 0 | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
@@ -67,7 +68,7 @@ never asserts the lane selects that the top ties low
 (`scripts/prove_constant_selects.sh`), the warp-queue depth decision,
 revision B0's RTL, bench and function sign-off as patches on a copy of the
 sources (`eco/b0`), and every level's whole sign-off: `cram_replica`,
-`cram_alloc`, `cram_alloc_b0` and `cram_top` end in SIGNOFF PASS in whole
+`cram_alloc`, `cram_alloc_b0`, `cram_top` and `cram_top_b0` end in SIGNOFF PASS in whole
 runs (both modes, SS, TT and FF) on the rebuild from the committed files,
 with their figures recorded in `runs/signoff.csv`. The top's own checks
 (scan shift, targets, spares) pass on its final database.
@@ -84,10 +85,7 @@ Open, with figures and causes in `signoff/pending` and the run records:
   through the replica's own tree, where the top's sign-off reads the
   replica's view and has +18.7 ps. A larger setup margin in the top's ECO
   round is the next change, with its sign-off again;
-- the top in B0 (`make b0-top`, `signoff/cram_top_b0.toml`): its whole
-  sign-off was running when this was written; the GDS XOR of the B0 top
-  against A0's finds no front-end difference (M1 to M6 differ, inside the
-  allocator);
+- `make flat` on B0, which was not run;
 - the hand-off sets (`make handoff`) and release 1.0 have not run;
 - the B0 allocator's router report ends at 21 violations that sign-off's
   routing check and LVS do not find; which is right was not separated;
