@@ -150,9 +150,9 @@ The block has full scan on 74 chains of at most 200 flip-flops each. In
 
 The flip-flops have only an inverting output, so a chain inverts the data it
 shifts when it holds an odd number of flip-flops. The length and inversion
-of every chain are fixed at scan stitching after placement; in the first
-full pass the 74 chains held 11,436 flip-flops and every chain shifted in
-the routed netlists (``runs/scan_shift.rst``).
+of every chain are fixed at scan stitching after placement. In the routed
+netlists at hand-off the 74 chains hold 11,412 flip-flops, 369 of them
+spares, and every chain shifts (``make scan-shift``).
 
 Supply
 ------
@@ -194,19 +194,22 @@ same targets.
 Figures at hand-off
 -------------------
 
-The figures come from the runs named in ``runs/runs.rst``: the top rebuilt
-on the partitions with the flow of f96d9a7, through its ECO round, read by
-its whole sign-off and by flat timing. That top is not signed off
-(``README.md`` lists what fails), so these are the figures of the current
-layout, not of a released one.
+The figures come from the runs named in ``runs/runs.rst``: every level
+rebuilt from the committed files, the partitions at 6e53265 and the top
+with the flow of cdcb8bb, each read by its whole sign-off (SIGNOFF PASS for
+A0 and B0 at every level) and the die by flat timing. Flat timing still
+misses setup by 2.8 ps at SS at the output ``ret_data[985]`` (``README.md``
+lists it), so the set is not released.
 
 ================================ ================= ===================
 figure                           target            measured
 ================================ ================= ===================
-clock insertion delay            at most 595 ps    558.5 ps at SS,
-                                                   374.3 ps at FF, flat
-clock skew over the partitions   at most 100 ps    70.5 ps at SS,
-                                                   64.9 ps at FF, flat
+clock insertion delay            at most 595 ps    564.5 ps at SS,
+                                                   379.4 ps at FF, flat
+clock skew over the partitions   at most 100 ps    78.0 ps at SS,
+                                                   62.0 ps at FF, flat
+port-register skew               at most 50 ps     49.6 ps at SS, top
+                                                   sign-off
 static drop per rail             at most 3%        top 1.86% (VSS),
                                                    0.81% (VDD);
                                                    replica 0.48%,

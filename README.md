@@ -86,7 +86,8 @@ Open, with figures and causes in `signoff/pending` and the run records:
   replica's view and has +18.7 ps. A larger setup margin in the top's ECO
   round is the next change, with its sign-off again;
 - `make flat` on B0, which was not run;
-- the hand-off sets (`make handoff`) and release 1.0 have not run;
+- release 1.0 (`signoff run --release` on every level from a clean
+  checkout), which waits on the flat timing miss above;
 - the B0 allocator's router report ends at 21 violations that sign-off's
   routing check and LVS do not find; which is right was not separated;
 - the mutants check's one survivor, bit 26 of the ring node's update
@@ -101,6 +102,22 @@ Open, with figures and causes in `signoff/pending` and the run records:
   outside review.
 
 No locked limit was found to misstate the requirements.
+
+## Hand-off
+
+`make handoff` ran on the databases of commit 633c317 (the partitions
+rebuilt at 6e53265, the top at cdcb8bb) and wrote `build/handoff/a0` and
+`build/handoff/b0`, which are rebuilt, not committed. Each holds, for
+`cram_top`, `cram_alloc` and `cram_replica`: the routed database (`.odb`),
+GDS, netlist (`.v`), SPEF, the SDC of each mode, the spare map (`.csv`,
+each spare's cell, position, clock leaf and chain, and in B0 which are used
+and for what) and the whole sign-off's `report.json` (`signoff/`); and for
+the top its LEF and one Liberty view per corner. B0 adds the allocator's
+GDS XOR against A0 (`cram_alloc_xor.txt`). In B0 the replica is A0's, 33
+of the allocator's 756 spare cells are used and none of the top's, and the
+top's database is A0's. The set is not released: flat timing misses by
+2.8 ps (above). `doc/integration.rst` describes the block for the chip
+team.
 
 ## Using the repository
 
@@ -130,7 +147,7 @@ Other targets, outside CI:
 | `make route` | every level to GDS, partitions first, each with its ECO stage and views, the top with its fix stage |
 | `make signoff` | `make route`, then `signoff run` on every level and the project's own checks |
 | `make own-checks` | scan shift simulation, utilization, Vt mix, spares and SRAM power, four-state run, flat timing |
-| `make handoff` | the hand-off sets of A0 and B0 in `build/handoff/a0` and `b0` (`scripts/handoff.sh`): each level's routed database, GDS, netlist, SPEF and SDC, the top's LEF and Liberty of each corner, the sign-off reports, the spare maps and B0's GDS XOR; not yet run |
+| `make handoff` | the hand-off sets of A0 and B0 in `build/handoff/a0` and `b0` (`scripts/handoff.sh`): each level's routed database, GDS, netlist, SPEF and SDC, the top's LEF and Liberty of each corner, the sign-off reports, the spare maps and B0's GDS XOR |
 | `make model` | the Murphi models |
 | `make place`, `make bench`, `make four-state` | placement of every level, the bench alone, the four-state run |
 | `make constant-selects` | the induction proof that the allocator never asserts the selects that the top ties low |
