@@ -125,12 +125,11 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It passed on a clean checkout of commit cdcb8bb with an empty HOME (19
-checks passed, none failed, about 15 minutes), as it did on 6e53265,
-09596d5, c613967, f816622, adc7130, ee19d11, f48043b, cc18511, 413360b,
-6d5add8 and a3dc06d. Later commits change the bench (a case under a top of
-its own, which CI's bench does not run), B0's top configuration, run
-records, `signoff/pending` and the README.
+It passed on a clean checkout of commit cf0c45f with an empty HOME (19
+checks passed, none failed, about 7 minutes), as it did on cdcb8bb,
+6e53265, 09596d5, c613967, f816622, adc7130, ee19d11, f48043b, cc18511,
+413360b, 6d5add8 and a3dc06d. Later commits change run records, the
+review table, the integration notes, `signoff/pending` and the README.
 It runs `signoff run
 signoff/cram_top.toml --only lock,design,bench,coverage,mutants`,
 the four-state Icarus run, the proof of the constant lane selects, the test
