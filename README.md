@@ -38,7 +38,7 @@ estimate.
 | return bandwidth, workload | at least 128 B/cycle | 128 B/cycle (A0 and B0) | `signoff run signoff/cram_replica.toml`, bench; `runs/b0_layout.rst`, run 4 |
 | first-beat latency | at most 10 cycles | 6 cycles (A0 and B0); 13 and 16 cycles with a warp queue of 3 and 4, so the depth stays 2 | same; `runs/warp_queue_depth.rst` |
 | RTL line and branch coverage | 90% | 100% / 100% (A0); B0 allocator 158/158 lines, 33/33 branches | same, coverage; `make b0-function` |
-| mutants caught | 85% all, 70% control | 96.7% (A0); B0 allocator 30/30, 20/20 control | same, mutants; `make b0-function` |
+| mutants caught | 85% all, 70% control | top of cdcb8bb: 100% (30 of 30), control 95% (19 of 20, one survivor listed below); B0 allocator 30/30, 20/20 control | `runs/cram_top_route.rst`, mutants; `make b0-function` |
 | size | about 109,000 cells (estimate) | about 93,200 (replica 12,833 x 4 placed, allocator 28,981, top 12,582 in the first pass) | `doc/plan.rst`, Cell counts; sign-off figures |
 | cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | `runs/cram_replica_route.rst`, rebuild on a new machine (6e53265; figures as at c613967) |
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild on a new machine (6e53265; figures as at c613967) |
