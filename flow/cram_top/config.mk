@@ -128,6 +128,11 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # fast view had put above the margin.
 export ECO_SLEW_MARGIN = 20
 export ECO_HOLD_MARGIN = 20
+# Setup is repaired to 25 ps (5 ps by default): flat timing derates the
+# partitions' own clock trees, which their views do not, and read the
+# output ret_data[985] at -2.8 ps where the round's own timing had +8.5 ps
+# and sign-off +18.7 ps (rebuild of cdcb8bb).
+export ECO_SETUP_MARGIN = 25
 # Each round's route runs again in a session of its own on the round's saved
 # database, with up to 40 iterations (flow/common/eco_reroute.tcl). At
 # eabd290 the round's route stood at 141 violations, and two more runs of the
