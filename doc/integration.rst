@@ -196,10 +196,9 @@ Figures at hand-off
 
 The figures come from the runs named in ``runs/runs.rst``: every level
 rebuilt from the committed files, the partitions at 6e53265 and the top
-with the flow of cdcb8bb, each read by its whole sign-off (SIGNOFF PASS for
-A0 and B0 at every level) and the die by flat timing. Flat timing still
-misses setup by 2.8 ps at SS at the output ``ret_data[985]`` (``README.md``
-lists it), so the set is not released.
+with the flow of 99401e9, each read by its whole sign-off (SIGNOFF PASS for
+A0 and B0 at every level) and the die by flat timing, which passes at both
+corners in both modes. The set is not yet released (``README.md``).
 
 ================================ ================= ===================
 figure                           target            measured
@@ -208,7 +207,7 @@ clock insertion delay            at most 595 ps    564.5 ps at SS,
                                                    379.4 ps at FF, flat
 clock skew over the partitions   at most 100 ps    78.0 ps at SS,
                                                    62.0 ps at FF, flat
-port-register skew               at most 50 ps     49.6 ps at SS, top
+port-register skew               at most 50 ps     49.5 ps at SS, top
                                                    sign-off
 static drop per rail             at most 3%        top 1.86% (VSS),
                                                    0.81% (VDD);

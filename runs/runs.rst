@@ -77,4 +77,7 @@ cram_top_route     top       ECO       6e53265    +8.5      --           +8.8   
 cram_top_route     top       fix       cdcb8bb    --        --           --           0            0       M7 strip closure, 4 to 0
 cram_top_route     top       sign-off  cdcb8bb    +5.3      0            +9.0         0            0       1,558.9, IR 1.86%, PASS
 cram_top_route     top       flat      cdcb8bb    -2.8      -2.8         +19.7        --           --      ret_data[985]; skew 78.0 ps SS
+cram_top_route     top       ECO       99401e9    +15.2     --           +8.8         0            0       setup margin 25 ps; probe, fix 4 to 0
+cram_top_route     top       sign-off  99401e9    +6.1      0            +9.0         0            0       1,558.9, A0 and B0 PASS
+cram_top_route     top       flat      99401e9    +0.9      0            +4.2         --           --      skew 78.0 ps SS, FLAT PASS
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================

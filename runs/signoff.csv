@@ -48,14 +48,14 @@ cram_top,core_area_um2,72251.1
 cram_top,die_area_um2,73422
 cram_top,excepted_endpoints,437
 cram_top,exceptions,11
-cram_top,hold_slack_ns,0.009028
+cram_top,hold_slack_ns,0.009047
 cram_top,max_delays_ns,13
 cram_top,period_ns,1
-cram_top,power_mw,74.6815
-cram_top,setup_slack_ns,0.005345
+cram_top,power_mw,74.6814
+cram_top,setup_slack_ns,0.006116
 cram_top,synth_cells,6022
 cram_top,timed_endpoints,11824
-cram_top,wire_length_um,696431
+cram_top,wire_length_um,696430
 cram_top_b0,bench_latency_cycles,6
 cram_top_b0,bench_return_bytes_per_cycle,128
 cram_top_b0,cell_area_um2,1558.92
@@ -63,11 +63,11 @@ cram_top_b0,core_area_um2,72251.1
 cram_top_b0,die_area_um2,73422
 cram_top_b0,excepted_endpoints,437
 cram_top_b0,exceptions,11
-cram_top_b0,hold_slack_ns,0.009028
+cram_top_b0,hold_slack_ns,0.009047
 cram_top_b0,max_delays_ns,13
 cram_top_b0,period_ns,1
-cram_top_b0,power_mw,74.6926
-cram_top_b0,setup_slack_ns,0.005252
+cram_top_b0,power_mw,74.6925
+cram_top_b0,setup_slack_ns,0.006023
 cram_top_b0,synth_cells,6022
 cram_top_b0,timed_endpoints,11824
-cram_top_b0,wire_length_um,696431
+cram_top_b0,wire_length_um,696430

@@ -23,11 +23,12 @@ return region, and the ring node at the spine's foot.
 Each row names the run that made its figure, and `runs/runs.rst` gives
 each run's commit. Every level was rebuilt from the committed files on a
 new machine: the partitions at the flow of c613967 with the abstracts of
-6e53265, the top at cdcb8bb (`signoff/` and the bench as at 3d50938).
-`cram_replica`, `cram_alloc`, `cram_top` and both B0 levels end in
-SIGNOFF PASS in whole runs; the partitions' recorded figures equal those of
-c613967 and f042992. `make flat` misses setup by 2.8 ps at one output of
-the top, so the design is not yet signed off as a whole. Figures marked
+6e53265, the top with the flow of 99401e9 (its ECO and fix stages run as
+a probe with the same scripts, `runs/cram_top_route.rst`). `cram_replica`,
+`cram_alloc`, `cram_top` and both B0 levels end in SIGNOFF PASS in whole
+runs, `make flat` passes, and so do the top's own checks; the partitions'
+recorded figures equal those of c613967 and f042992. These runs were not
+made by one `make signoff` on a clean checkout. Figures marked
 "f96d9a7" or "f042992" come from earlier builds. Function figures come from
 the whole sign-off runs, which run the bench at the top with each partition
 in place. Every figure that rests on the SRAM's typical-only view is an
@@ -38,23 +39,23 @@ estimate.
 | return bandwidth, workload | at least 128 B/cycle | 128 B/cycle (A0 and B0) | `signoff run signoff/cram_replica.toml`, bench; `runs/b0_layout.rst`, run 4 |
 | first-beat latency | at most 10 cycles | 6 cycles (A0 and B0); 13 and 16 cycles with a warp queue of 3 and 4, so the depth stays 2 | same; `runs/warp_queue_depth.rst` |
 | RTL line and branch coverage | 90% | 100% / 100% (A0); B0 allocator 158/158 lines, 33/33 branches | same, coverage; `make b0-function` |
-| mutants caught | 85% all, 70% control | top of cdcb8bb: 100% (30 of 30), control 95% (19 of 20, one survivor listed below); B0 allocator 30/30, 20/20 control | `runs/cram_top_route.rst`, mutants; `make b0-function` |
+| mutants caught | 85% all, 70% control | top of 99401e9: 100% (30 of 30), control 95% (19 of 20, one survivor listed below); B0 allocator 30/30, 20/20 control | `runs/cram_top_route.rst`, mutants; `make b0-function` |
 | size | about 109,000 cells (estimate) | about 93,200 (replica 12,833 x 4 placed, allocator 28,981, top 12,582 in the first pass) | `doc/plan.rst`, Cell counts; sign-off figures |
 | cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | `runs/cram_replica_route.rst`, rebuild on a new machine (6e53265; figures as at c613967) |
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild on a new machine (6e53265; figures as at c613967) |
 | cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks on A0 of 6e53265: setup +1.0 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; GDS XOR: no front-end difference; scan shift passes; the router's own report ends at 21 where sign-off's routing check and LVS find none (listed) | `runs/b0_layout.rst`, run 8 |
-| cram_top, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +5.3 ps at SS (`req_index[138]` into `u_alloc`), output setup +18.7 ps, hold +9.0 ps at FF, port-register skew 49.6 ps, clock skew 72.9 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean | `runs/cram_top_route.rst`, flow of cdcb8bb |
-| cram_top B0, whole sign-off | SIGNOFF PASS | PASS, 29 checks on A0's top of cdcb8bb with the B0 allocator: setup +5.3 ps, hold +9.0 ps; no `[frozen]` table (the top's database is A0's, which sign-off refuses to compare with itself); GDS XOR against A0's top: no front-end difference | `runs/b0_layout.rst`, the top in B0 |
+| cram_top, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +6.1 ps at SS (`req_index[138]` into `u_alloc`), output setup +33.0 ps, hold +9.0 ps at FF, port-register skew 49.5 ps, clock skew 72.9 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean | `runs/cram_top_route.rst`, flow of 99401e9 |
+| cram_top B0, whole sign-off | SIGNOFF PASS | PASS, 29 checks on A0's top of 99401e9 with the B0 allocator: setup +6.1 ps, hold +9.0 ps; no `[frozen]` table (the top's database is A0's, which sign-off refuses to compare with itself); GDS XOR against A0's top (cdcb8bb): no front-end difference | `runs/b0_layout.rst`, the top in B0; `runs/cram_top_route.rst` |
 | cram_top global route | no overflow | 0 after 9 iterations on the abstracts with open margins (16 before, at c613967) | `runs/cram_top_route.rst`; congestion map `runs/img/cram_top_groute_f042992.png` (earlier build) |
 | routing violations, DRC, LVS | clean | every level clean in its sign-off; top: route stage 22, ECO round 20, its route in a session of its own 4, fix stage 0 | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
-| SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2% (first pass, placed); top 0.4% of 12,365 cells (cdcb8bb, final database) | `scripts/targets.sh` |
+| SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2% (first pass, placed); top 0.4% of 12,365 cells (99401e9, final database) | `scripts/targets.sh` |
 | SRAM power at full read rate | at most 3.5 mW each | 3.25 and 3.35 mW (estimate) | `scripts/targets.sh cram_replica` |
-| static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (13.0 mV; sign-off ir of cdcb8bb) | sign-off ir; map `runs/img/cram_top_ir.png` (f96d9a7) |
-| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top of cdcb8bb (final database): 93 clusters, 4.79%, reach 13.93 um, no spare input off its tie, every spare flip-flop on a local leaf (check passes) | placement logs, `scripts/targets.sh cram_top` |
-| clock insertion and skew, flat | at most 595 ps, 100 ps | cdcb8bb: 564.5 ps, skew 78.0 ps at SS (pass) | `make flat`; `runs/cram_top_route.rst` |
-| flat setup and hold, both modes | no negative slack | cdcb8bb: setup -2.8 ps at SS in func at `ret_data[985]` (its output budget against a `u_replica2` register's clock, derated flat), across partitions +2.9 ps; hold +19.7 ps; fast corner and shift mode pass | `make flat` |
-| scan | every flip-flop on a chain of at most 200, shift through every chain | routed netlists of the top of cdcb8bb and its partitions: 74 chains, 11,412 flip-flops (369 spares), all shift | `make scan-shift`; `runs/cram_top_route.rst` |
+| static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (13.0 mV; sign-off ir of 99401e9) | sign-off ir; map `runs/img/cram_top_ir.png` (f96d9a7) |
+| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top of 99401e9 (final database): 93 clusters, 4.79%, reach 13.93 um, no spare input off its tie, every spare flip-flop on a local leaf (check passes) | placement logs, `scripts/targets.sh cram_top` |
+| clock insertion and skew, flat | at most 595 ps, 100 ps | 99401e9: 564.5 ps, skew 78.0 ps at SS, 62.0 ps at FF (pass) | `make flat`; `runs/cram_top_route.rst` |
+| flat setup and hold, both modes | no negative slack | 99401e9: setup +0.9 ps at SS in func (`ret_data[985]`, -2.8 ps at cdcb8bb before the 25 ps ECO margin), hold +4.2 ps at FF; both modes at both corners pass | `make flat`; `runs/cram_top_route.rst` |
+| scan | every flip-flop on a chain of at most 200, shift through every chain | routed netlists of the top of 99401e9 and its partitions: 74 chains, 11,412 flip-flops (369 spares), all shift | `make scan-shift`; `runs/cram_top_route.rst` |
 
 ## What is closed and what is open
 
@@ -70,8 +71,9 @@ revision B0's RTL, bench and function sign-off as patches on a copy of the
 sources (`eco/b0`), and every level's whole sign-off: `cram_replica`,
 `cram_alloc`, `cram_alloc_b0`, `cram_top` and `cram_top_b0` end in SIGNOFF PASS in whole
 runs (both modes, SS, TT and FF) on the rebuild from the committed files,
-with their figures recorded in `runs/signoff.csv`. The top's own checks
-(scan shift, targets, spares) pass on its final database.
+with their figures recorded in `runs/signoff.csv`. Flat timing of the die
+(`make flat`) and the top's own checks (scan shift, targets, spares) pass
+on its final database.
 
 RTL freeze is declared at commit 220ecda. Since then `rtl/cram_top.v` ties
 the replicas' selects of lanes below their index low, which the sign-off
@@ -79,15 +81,11 @@ constrained and crossings checks called for; B0 changes no file of `rtl/`.
 
 Open, with figures and causes in `signoff/pending` and the run records:
 
-- flat timing (`make flat`) misses setup by 2.8 ps at SS at one endpoint,
-  the output `ret_data[985]`, whose budget is timed against the clock at a
-  register of `u_replica2`: flat timing derates that clock's early arrival
-  through the replica's own tree, where the top's sign-off reads the
-  replica's view and has +18.7 ps. A larger setup margin in the top's ECO
-  round is the next change, with its sign-off again;
-- `make flat` on B0, which was not run;
-- release 1.0 (`signoff run --release` on every level from a clean
-  checkout), which waits on the flat timing miss above;
+- a whole `make signoff` on a clean checkout, and release 1.0
+  (`signoff run --release` on every level from it); the ECO and fix
+  stages of the signed-off top ran as a probe with the committed scripts
+  and were not rebuilt by make with the margin in its configuration;
+- `make flat` with the B0 allocator, which was not run;
 - the B0 allocator's router report ends at 21 violations that sign-off's
   routing check and LVS do not find; which is right was not separated;
 - the mutants check's one survivor, bit 26 of the ring node's update
@@ -105,8 +103,8 @@ No locked limit was found to misstate the requirements.
 
 ## Hand-off
 
-`make handoff` ran on the databases of commit 633c317 (the partitions
-rebuilt at 6e53265, the top at cdcb8bb) and wrote `build/handoff/a0` and
+`make handoff` ran on the databases of commit 99401e9 (the partitions
+rebuilt at 6e53265, the top with its 25 ps ECO margin) and wrote `build/handoff/a0` and
 `build/handoff/b0`, which are rebuilt, not committed. Each holds, for
 `cram_top`, `cram_alloc` and `cram_replica`: the routed database (`.odb`),
 GDS, netlist (`.v`), SPEF, the SDC of each mode, the spare map (`.csv`,
@@ -115,8 +113,8 @@ and for what) and the whole sign-off's `report.json` (`signoff/`); and for
 the top its LEF and one Liberty view per corner. B0 adds the allocator's
 GDS XOR against A0 (`cram_alloc_xor.txt`). In B0 the replica is A0's, 33
 of the allocator's 756 spare cells are used and none of the top's, and the
-top's database is A0's. The set is not released: flat timing misses by
-2.8 ps (above). `doc/integration.rst` describes the block for the chip
+top's database is A0's. The set is not released: release 1.0 waits on a
+whole `make signoff` from a clean checkout. `doc/integration.rst` describes the block for the chip
 team.
 
 ## Using the repository
