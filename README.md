@@ -45,7 +45,7 @@ estimate.
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild on a new machine (6e53265; figures as at c613967) |
 | cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks on A0 of 6e53265: setup +1.0 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; GDS XOR: no front-end difference; scan shift passes; the router's own report ends at 21 where sign-off's routing check and LVS find none (listed) | `runs/b0_layout.rst`, run 8 |
 | cram_top, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +6.1 ps at SS (`req_index[138]` into `u_alloc`), output setup +33.0 ps, hold +9.0 ps at FF, port-register skew 49.5 ps, clock skew 72.9 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean | `runs/cram_top_route.rst`, flow of 99401e9 |
-| cram_top B0, whole sign-off | SIGNOFF PASS | PASS, 29 checks on A0's top of 99401e9 with the B0 allocator: setup +6.1 ps, hold +9.0 ps; no `[frozen]` table (the top's database is A0's, which sign-off refuses to compare with itself); GDS XOR against A0's top (cdcb8bb): no front-end difference | `runs/b0_layout.rst`, the top in B0; `runs/cram_top_route.rst` |
+| cram_top B0, whole sign-off | SIGNOFF PASS | PASS, 29 checks on A0's top of 99401e9 with the B0 allocator: setup +6.1 ps, hold +9.0 ps; no `[frozen]` table (the top's database is A0's, which sign-off refuses to compare with itself); GDS XOR of the hand-off's B0 top against its A0 top (99401e9): no front-end difference, M1 to M6 differ | `runs/b0_layout.rst`, the top in B0; `runs/cram_top_route.rst` |
 | cram_top global route | no overflow | 0 after 9 iterations on the abstracts with open margins (16 before, at c613967) | `runs/cram_top_route.rst`; congestion map `runs/img/cram_top_groute_f042992.png` (earlier build) |
 | routing violations, DRC, LVS | clean | every level clean in its sign-off; top: route stage 22, ECO round 20, its route in a session of its own 4, fix stage 0 | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
@@ -123,11 +123,11 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It passed on a clean checkout of commit cf0c45f with an empty HOME (19
-checks passed, none failed, about 7 minutes), as it did on cdcb8bb,
-6e53265, 09596d5, c613967, f816622, adc7130, ee19d11, f48043b, cc18511,
-413360b, 6d5add8 and a3dc06d. Later commits change run records, the
-review table, the integration notes, `signoff/pending` and the README.
+It passed on a clean checkout of commit a1131ff with an empty HOME (19
+checks passed, none failed, about 9 minutes), as it did on cf0c45f,
+cdcb8bb, 6e53265, 09596d5, c613967, f816622, adc7130, ee19d11, f48043b,
+cc18511, 413360b, 6d5add8 and a3dc06d. Later commits change the README
+only.
 It runs `signoff run
 signoff/cram_top.toml --only lock,design,bench,coverage,mutants`,
 the four-state Icarus run, the proof of the constant lane selects, the test
