@@ -8,7 +8,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 CI_ALLOC = build/ci_alloc/results/asap7/cram_alloc/base
 FAKERAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: ci ci-jobs function bench four-state constant-selects abstract-check ci-alloc ci-netlists early early-cram_alloc early-cram_replica early-cram_top model place route signoff handoff own-checks scan-shift targets flat
+.PHONY: ci ci-jobs function bench four-state constant-selects abstract-check ci-alloc ci-netlists early early-cram_alloc early-cram_replica early-cram_top model place route route-partitions route-cram_replica route-cram_alloc signoff b0-build release handoff own-checks scan-shift targets flat
 
 # continuous integration: function checks, the allocator through global
 # placement and the two other netlists side by side, then the early checks
@@ -70,12 +70,18 @@ place:
 	$(FLOW) LEVEL=cram_alloc place abstract
 	$(FLOW) LEVEL=cram_top place
 
-# every level to GDS, partitions first, with their views; the top through
-# its fix stage (the last router violations on a partition's obstruction)
-route:
-	$(FLOW) LEVEL=cram_replica eco abstract
-	$(FLOW) LEVEL=cram_alloc eco abstract
+# every level to GDS: the two partitions side by side, each through its
+# ECO stage and views, then the top through its fix stage (the last router
+# violations on a partition's obstruction); each level keeps its own pinned
+# thread count (flow/flow.mk), so the runs repeat exactly
+route: route-partitions
 	$(FLOW) LEVEL=cram_top fix
+
+route-partitions:
+	$(MAKE) --no-print-directory -j 2 route-cram_replica route-cram_alloc
+
+route-cram_replica route-cram_alloc: route-%:
+	$(FLOW) LEVEL=$* eco abstract
 
 # hand-off sets of both revisions for integration (scripts/handoff.sh):
 # each level's routed database, GDS, netlist, parasitics and constraints,
@@ -88,13 +94,40 @@ handoff: route
 	scripts/handoff.sh a0 $(HANDOFF)/a0
 	scripts/handoff.sh b0 $(HANDOFF)/b0
 
-# sign-off of every level from its routed database, then the project's own
-# checks; outside CI
+# sign-off of every level of both revisions from its routed database, then
+# the project's own checks; outside CI. A0's three sign-offs run side by
+# side with B0's build (its netlist, metal-only layout, views and top), then
+# B0's two sign-offs side by side with the own checks. Every run and check
+# goes on when another fails (-k), and the target fails if any failed.
+# make release is the same with the release bars (signoff run --release),
+# followed by the hand-off sets of both revisions.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS_cram_replica = 3
+SIGNOFF_JOBS_cram_alloc = 3
+SIGNOFF_JOBS_cram_top = 7
+SIGNOFF_JOBS_cram_alloc_b0 = 3
+SIGNOFF_JOBS_cram_top_b0 = 6
 signoff: route
-	$(SIGNOFF) run signoff/cram_replica.toml -j 8
-	$(SIGNOFF) run signoff/cram_alloc.toml -j 8
-	$(SIGNOFF) run signoff/cram_top.toml -j 8
-	$(MAKE) --no-print-directory -k own-checks
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 4 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	  signoff-cram_replica signoff-cram_alloc signoff-cram_top b0-build || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	  signoff-cram_alloc_b0 signoff-cram_top_b0 own-checks || status=1; \
+	exit $$status
+
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_$*)
+
+b0-build:
+	$(MAKE) --no-print-directory b0-synth
+	$(MAKE) --no-print-directory b0-layout
+	$(MAKE) --no-print-directory b0-top
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(FLOW) LEVEL=cram_top abstract
+	scripts/handoff.sh a0 $(HANDOFF)/a0
+	scripts/handoff.sh b0 $(HANDOFF)/b0
 
 # the project's own checks of the routed levels
 FINAL_V = build/$(1)/results/asap7/$(1)/base/6_final.v

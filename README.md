@@ -141,8 +141,9 @@ Other targets, outside CI:
 
 | target | what it does |
 |---|---|
-| `make route` | every level to GDS, partitions first, each with its ECO stage and views, the top with its fix stage |
-| `make signoff` | `make route`, then `signoff run` on every level and the project's own checks |
+| `make route` | every level to GDS: the two partitions side by side, each with its ECO stage and views, then the top with its fix stage |
+| `make signoff` | `make route`, then `signoff run` on every level of A0 beside B0's build (`b0-synth`, `b0-layout`, `b0-top`), then B0's two sign-offs beside the project's own checks; every run goes on when another fails, and the target fails if any did |
+| `make release` | `make signoff` with the release bars (`signoff run --release`), then the hand-off sets of both revisions |
 | `make own-checks` | scan shift simulation, utilization, Vt mix, spares and SRAM power, four-state run, flat timing |
 | `make handoff` | the hand-off sets of A0 and B0 in `build/handoff/a0` and `b0` (`scripts/handoff.sh`): each level's routed database, GDS, netlist, SPEF and SDC, the top's LEF and Liberty of each corner, the sign-off reports, the spare maps and B0's GDS XOR |
 | `make model` | the Murphi models |
