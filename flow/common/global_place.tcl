@@ -277,12 +277,15 @@ check_setup -verbose > $::env(REPORTS_DIR)/3_check_setup.rpt
 # and on the layer of the pin's direction above it (M6 above M4 pins),
 # where the top's via stack down onto the pin lands. The abstract leaves
 # that band unobstructed, so the top reaches the pins from the side or from
-# above through it instead of over the block's obstruction: with M6 kept
+# above through it instead of over the block's obstruction. With M6 kept
 # whole, seven of the top's ten router violations after its route stage
-# (flow of f042992) were M6 wires within 0.7 um of the M4 pin edges of
-# u_alloc, u_replica1 and u_replica2, on the obstruction. With
-# every other layer kept free as well, the allocator's 60 control and scan
-# pins at its south-east corner overflowed the M5 tracks left to them.
+# (flow of f042992) were M6 wires on a partition's obstruction near its pin
+# edges. The band reaches only edges without M6 pins, so three of the
+# seven, at the replicas' M4 pin edges, were within its reach, and were
+# gone in the next top built on it; the allocator's, at its edges with M6
+# pins, were not changed by it. With every other layer kept free as well,
+# the allocator's 60 control and scan pins at its south-east corner
+# overflowed the M5 tracks left to them.
 set pin_band [expr {round(0.6 * $dbu)}]
 set edge_layers {}
 foreach bterm [$block getBTerms] {
