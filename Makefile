@@ -8,7 +8,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 CI_ALLOC = build/ci_alloc/results/asap7/cram_alloc/base
 FAKERAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: ci ci-jobs function bench four-state constant-selects abstract-check ci-alloc ci-netlists early early-cram_alloc early-cram_replica early-cram_top model place route route-partitions route-cram_replica route-cram_alloc signoff b0-build release handoff own-checks scan-shift targets flat
+.PHONY: ci ci-jobs function bench four-state constant-selects abstract-check ci-alloc ci-netlists early early-cram_alloc early-cram_replica early-cram_top model place route route-partitions route-cram_replica route-cram_alloc signoff b0-build release handoff own-checks scan-shift targets flat flat-b0
 
 # continuous integration: function checks, the allocator through global
 # placement and the two other netlists side by side, then the early checks
@@ -112,7 +112,7 @@ signoff: route
 	$(MAKE) --no-print-directory -k -j 4 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
 	  signoff-cram_replica signoff-cram_alloc signoff-cram_top b0-build || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
-	  signoff-cram_alloc_b0 signoff-cram_top_b0 own-checks || status=1; \
+	  signoff-cram_alloc_b0 signoff-cram_top_b0 own-checks flat-b0 || status=1; \
 	exit $$status
 
 signoff-%:
@@ -137,6 +137,14 @@ own-checks: scan-shift targets four-state constant-selects flat
 flat:
 	status=0; for corner in slow fast; do for mode in func shift; do \
 	  scripts/flat_timing.sh $$corner $$mode build/flat/$${corner}_$$mode || status=1; \
+	done; done; exit $$status
+
+# flat timing of the die in B0: the B0 allocator's netlist and parasitics
+# in place of A0's (B0's top is A0's routed top)
+flat-b0:
+	status=0; for corner in slow fast; do for mode in func shift; do \
+	  FLAT_ALLOC_NETLIST=$(B0_RESULTS)/6_final.v FLAT_ALLOC_SPEF=$(B0_RESULTS)/6_final.spef \
+	  scripts/flat_timing.sh $$corner $$mode build/flat_b0/$${corner}_$$mode || status=1; \
 	done; done; exit $$status
 
 scan-shift:
