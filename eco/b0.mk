@@ -41,15 +41,25 @@ B0_RESULTS = $(B0_LAYOUT)/results/asap7/cram_alloc/b0
 B0_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/cram_alloc/config.mk \
   WORK_HOME=$(B0_LAYOUT) FLOW_VARIANT=b0 NUM_CORES=$(B0_JOBS) SKIP_REPORT_METRICS=1
 
+# The patch's route ends where the router in the ECO's session stops; the
+# saved database is then routed again in a session of its own
+# (flow/common/eco_reroute.tcl), as at the top, with this iteration cap: on
+# the patch on A0 of 6e53265 the ECO's session ended at 21 violations (its
+# last iterations changed none), where a new session read 4 after its
+# first iteration, the total wire length unchanged, and 0 after its fourth
+# (one via fewer, the wire length equal to the micron).
+B0_REROUTE_ITERATIONS ?= 40
+
 # The layout is redone when what it reads changes: A0's database (by the
 # stamp of the stage that wrote it), its SDC, the ECO script, the patches,
 # the spare map script and the thread count.
 B0_LAYOUT_INPUTS = $(dir $(B0_A0_ODB))eco.sha256 $(B0_A0_SDC) $(CURDIR)/eco/b0/metal_eco.tcl $(CURDIR)/flow/common/route_retry.tcl \
+  $(CURDIR)/flow/common/eco_reroute.tcl \
   $(addprefix $(CURDIR)/,$(B0_PATCHES)) $(CURDIR)/scripts/spare_map.tcl
 
 b0-layout:
 	@test -f $(B0_A0_ODB) || { echo "b0-layout: no A0 database $(B0_A0_ODB)" >&2; exit 1; }
-	@hash=$$( { echo 'B0_JOBS=$(B0_JOBS)'; cat $(B0_LAYOUT_INPUTS); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { echo 'B0_JOBS=$(B0_JOBS) B0_REROUTE_ITERATIONS=$(B0_REROUTE_ITERATIONS)'; cat $(B0_LAYOUT_INPUTS); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(B0_RESULTS)/6_final.odb ] && [ "$$hash" = "$$(cat $(B0_RESULTS)/b0.sha256 2>/dev/null)" ]; then \
 	  echo "b0-layout: unchanged"; \
 	else \
@@ -63,6 +73,10 @@ b0-layout-run:
 	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b0/metal_eco.tcl RUN_LOG_NAME_STEM=7_b0_eco \
 	  B0_A0_ODB=$(B0_A0_ODB) B0_A0_SDC=$(B0_A0_SDC) > /dev/null
 	@test -f $(B0_RESULTS)/6_1_fill.odb || { echo "b0-layout: the ECO wrote no database" >&2; exit 1; }
+	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=7_b0_reroute \
+	  ECO_REROUTE_FROM=7_b0_eco_drc.rpt ECO_REROUTE_REPORT=7_b0_reroute_drc.rpt \
+	  ECO_REROUTE_ITERATIONS=$(B0_REROUTE_ITERATIONS) > /dev/null
+	@grep -h "FLW-0990" $(B0_LAYOUT)/logs/asap7/cram_alloc/b0/7_b0_reroute.log
 	$(B0_ORFS) do-6_report do-gds
 	LEVEL=cram_alloc ODB=$(B0_RESULTS)/6_final.odb SPARE_MAP=$(B0_RESULTS)/cram_alloc_b0_spares.csv \
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/spare_map.tcl

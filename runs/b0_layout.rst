@@ -679,3 +679,40 @@ top GDS)::
 
 The differing polygons (3,348 on M2, 2,798 on M3) lie in the allocator's
 patch; no layer above M6 differs. ``make flat`` was not run on B0.
+
+Run 9: the patch's route again in a session of its own
+------------------------------------------------------
+
+Runs 6 to 8 ended with the router's own report at 21 violations (11
+metal spacing, 10 shorts, on M2 and M3; most of them between the changed
+net ``_00039_``, which ``spare_4_10_ao22`` now taps, and the VDD via
+stacks beside its M3 wire at x = 66.3 um), which sign-off's routing check
+(its sampled tiles and its own short test) and LVS did not find. The
+ECO's last router iterations changed none of them.
+
+A probe on a copy of run 8's ``6_1_fill.odb`` ran
+``flow/common/eco_reroute.tcl``, the top's reroute step, in a new
+OpenROAD session (two threads, 40 iterations at most)::
+
+  [INFO DRT-0199]   Number of violations = 4.    (after the first iteration; M1 1, M2 3, metal spacing)
+  [INFO DRT-0199]   Number of violations = 0.    (after the fourth)
+  [INFO FLW-0990] ECO reroute: router violations 21 before, 0 after.
+
+The total wire length stayed at 240,583 um and the vias went from
+370,291 to 370,290. The flow's final report and GDS, then a whole
+sign-off of the result (``signoff run signoff/cram_alloc_b0.toml -D
+b0=PROBE -j 3``)::
+
+  SIGNOFF PASS cram_alloc_b0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+with ``frozen`` passing (ports, pins, pin order, outline, placement, base
+layers and clock tree as in A0), setup +0.8 ps (+1.0 ps in run 8) and
+hold +9.9 ps. Why the ECO's own session stays at 21 where a new session
+reads 4 was not separated. ``make b0-layout`` now runs the same step
+after the ECO (``B0_REROUTE_ITERATIONS``, 40), on the report names of B0
+(``7_b0_eco_drc.rpt`` in, ``7_b0_reroute_drc.rpt`` out).
+
+``make flat-b0`` on the build of 99401e9 with run 8's B0 allocator (before
+this step): FLAT PASS at both corners in both modes, setup +1.0 ps at SS
+in func, hold +4.2 ps at FF, clock insertion 564.5 ps and skew 78.0 ps
+at SS, as A0.

@@ -396,7 +396,8 @@ f042992, but the band reaches only edges without M6 pins, so only the
 replicas' three were within its reach; the allocator's (its M6 edges)
 remain, as read above and in ``runs/cram_top_route.rst``. The comment is
 an input of every level's placement stamp and is left as it is until the
-next change there.
+next change there. It was corrected at a96b129, ahead of the clean
+rebuild for release 1.0, which places every level again.
 
 Rebuild on a new machine (flow of c613967, abstract of 6e53265)
 ----------------------------------------------------------------

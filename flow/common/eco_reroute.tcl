@@ -2,7 +2,8 @@
 # round's saved database (6_1_fill), where the round's route ended with
 # violations. The level's ECO_REROUTE_ITERATIONS (its eco section) sets the
 # router's iteration cap here; a level without it has no such step
-# (flow.mk).
+# (flow.mk). B0's metal-only patch runs it too (eco/b0.mk), on its own
+# report names.
 #
 # Why a session of its own: the top's ECO round at c613967 ended its route
 # at 141 violations, and at eabd290 two more runs of the router in the same
@@ -24,14 +25,24 @@ proc route_violations {report} {
   return $count
 }
 
-set before [route_violations $::env(REPORTS_DIR)/7_eco_drc.rpt]
+# the round's router report, and this session's: the ECO stage's names
+# unless ECO_REROUTE_FROM and ECO_REROUTE_REPORT name others (B0's patch)
+set from 7_eco_drc.rpt
+set to 7_eco_reroute_drc.rpt
+if {[info exists ::env(ECO_REROUTE_FROM)]} {
+  set from $::env(ECO_REROUTE_FROM)
+}
+if {[info exists ::env(ECO_REROUTE_REPORT)]} {
+  set to $::env(ECO_REROUTE_REPORT)
+}
+set before [route_violations $::env(REPORTS_DIR)/$from]
 if {$before == 0} {
   utl::info FLW 990 "ECO reroute: the round's route ended at 0 violations; nothing routed."
   exit
 }
 # the level's routing layers, as in its route stage
 source_env_var_if_exists PRE_DETAIL_ROUTE_TCL
-set report $::env(REPORTS_DIR)/7_eco_reroute_drc.rpt
+set report $::env(REPORTS_DIR)/$to
 detailed_route_retry $report [list -droute_end_iter $::env(ECO_REROUTE_ITERATIONS)]
 set after [route_violations $report]
 utl::info FLW 990 "ECO reroute: router violations $before before, $after after."
