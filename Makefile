@@ -95,9 +95,10 @@ handoff: route
 	scripts/handoff.sh b0 $(HANDOFF)/b0
 
 # sign-off of every level of both revisions from its routed database, then
-# the project's own checks; outside CI. A0's three sign-offs run side by
-# side with B0's build (its netlist, metal-only layout, views and top), then
-# B0's two sign-offs side by side with the own checks. Every run and check
+# the project's own checks; outside CI. A0's sign-offs (the partitions',
+# then the top's) run side by side with B0's build (its netlist, metal-only
+# layout, views and top), then B0's (the allocator's, then the top's) side
+# by side with the own checks. Every run and check
 # goes on when another fails (-k), and the target fails if any failed.
 # make release is the same with the release bars (signoff run --release),
 # followed by the hand-off sets of both revisions.
@@ -117,6 +118,13 @@ signoff: route
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_$*)
+
+# A top's sign-off reads its partitions' runs (levels, and the power of
+# each copy), so it starts only after them: run beside them, its levels
+# check found no run of its own for either partition's GDS and its power
+# counted the top's cells alone (13.6 mW, recorded 74.7 mW).
+signoff-cram_top: signoff-cram_replica signoff-cram_alloc
+signoff-cram_top_b0: signoff-cram_alloc_b0
 
 b0-build:
 	$(MAKE) --no-print-directory b0-synth
