@@ -1,0 +1,149 @@
+Release 1.0: every level of A0 and B0 from a clean checkout
+============================================================
+
+What was run
+------------
+
+A clean clone of the repository in a cache folder (``git clone``, no
+build folder, ``build/`` a link to an empty cache folder, HOME an empty
+folder), on 15 cores:
+
+1. At a96b129, the two partitions side by side with the commands of
+   ``make route-partitions`` (``make -f flow/flow.mk LEVEL=cram_replica
+   eco abstract`` and the same for ``cram_alloc``), each at its pinned
+   thread count (replica 4, allocator 8), from synthesis to their views.
+2. At f98c82e (``git pull``; the commits between change the Makefile,
+   ``eco/b0.mk``, ``flow/common/eco_reroute.tcl`` and records, none of
+   them an input of a partition stage), ``make release``: ``make
+   signoff SIGNOFF_FLAGS=--release`` and then the hand-off sets. It
+   found every partition stage unchanged by content and built the top from
+   synthesis through its fix stage, then ran the sign-offs and the own
+   checks as the Makefile gives them.
+
+A start of ``make b0-synth b0-layout`` by hand in the same clone, meant to
+run B0's patch ahead of ``make release``, was stopped when ``make
+release``'s own ``b0-build`` reached ``b0-layout`` while it still ran,
+since the layout's stamp is written only at its end; ``make release``'s
+``b0-layout`` then ran the patch alone from its start. Both had written
+to the same ECO log for about a minute; the log was read for this record
+only after ``make release``'s run had overwritten it (see below).
+
+Stage times of the clean build (``build/LEVEL/runtimes.txt``)
+----------------------------------------------------------------
+
+============ ====== ========== ===== ===== ====== ====== ====== =====
+level        synth  floorplan  place cts   route  final  eco    fix
+============ ====== ========== ===== ===== ====== ====== ====== =====
+cram_replica --     64 s       119 s 33 s  1069 s 73 s   482 s  --
+cram_alloc   --     66 s       271 s 57 s  2125 s 90 s   1054 s --
+cram_top     24 s   47 s       126 s 65 s  1763 s 126 s  3125 s 1093 s
+============ ====== ========== ===== ===== ====== ====== ====== =====
+
+The partitions ran side by side, about 61 minutes for the allocator; the
+top took 1 h 46 min after them.
+
+Reproduction
+------------
+
+Each level's final netlist, SPEF and DEF equal those of the build
+folder that the earlier records come from (partitions at the flow of
+c613967 with the abstracts of 6e53265, the top with the flow of 99401e9),
+apart from source paths in synthesis attributes (``cmp`` of the files
+with those lines and the DEF's date left out). The allocator's LEF and
+its slow and fast Liberty views are byte for byte equal.
+
+This settles the caveat of ``runs/cram_top_route.rst``: the top's ECO and
+fix stages with the 25 ps ECO margin had run as a probe and been moved
+into the build folder; here make built them from committed files, and
+the result is the same database. Along the way, the top's logs read as
+those of the probe: global route 0 overflow (1,220,283 of 4,897,483
+resources used, as before), detailed route 22 violations, the ECO
+round's route 20 and its reroute in a session of its own::
+
+  [INFO FLW-0990] ECO reroute: router violations 20 before, 4 after.
+  [INFO FLW-0958] Route fix: router violations 4 before, 0 after.
+
+the reroute's iterations giving the probe's sequence (32, 32, 32, 20,
+..., 24, 24, 20, ..., 21, 4, ..., 4).
+
+Sign-off with the release bars
+------------------------------
+
+``make release`` ran ``signoff run signoff/LEVEL.toml --release`` on
+each level (signoff 1.6d). The partitions' runs, side by side with B0's
+build::
+
+  SIGNOFF PASS cram_replica: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cram_alloc: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+with the figures of ``runs/signoff.csv`` (the record check passes):
+replica setup +37.1 ps, hold +5.4 ps, cell area 1,678.9 um2; allocator
+setup +0.9 ps, hold +10.0 ps, cell area 4,118.7 um2. ``lock`` is N/A in
+the clone, which has no locked copy beside it ("there is no
+../shared/lock, so nothing was compared"); ``signoff lock`` in the
+working repository at the same commit reads ``LOCK PASS`` (0 of 3 locked
+files missing or changed).
+
+The Makefile of f98c82e started the top's sign-off beside the
+partitions', and it failed on that order alone::
+
+  FAIL  levels       0 of 2 items passed, 0 s
+          fail cram_alloc: no run of its own has judged this GDS; see 'signoff help levels'
+          fail cram_replica: no run of its own has judged this GDS; see 'signoff help levels'
+  FAIL  record       16 of 17 items passed, 0 s
+          fail power_mw: 13.591, recorded as 74.681 (within 1.49)
+  SIGNOFF FAIL cram_top (not signed off): 27 passed; failed: levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The levels check needs each partition's own run to say PASS on the same
+GDS (``signoff help levels``), and the top's power counts each copy with
+its own run's power: 13.6 mW is the top's cells alone, and 74.7 mW the
+recorded sum with four replicas (10.4 mW) and the allocator (19.5 mW).
+Its other 27 checks passed, with setup +6.1 ps and hold +9.0 ps. The
+Makefile now starts a top's sign-off only after its partitions' runs
+(e60d42f); the top's run was then made again in the same clone with the
+command of ``make signoff-cram_top`` (``signoff run
+signoff/cram_top.toml --release -j 7``), after the partitions' runs had
+ended.
+
+The top's run after its partitions' runs::
+
+  figures: ... cell_area_um2=1558.9 wire_length_um=6.9643e+05 power_mw=74.681 period_ns=1 setup_slack_ns=0.006116 hold_slack_ns=0.009047 ...
+  SIGNOFF PASS cram_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup +6.1 ps at SS, hold +9.0 ps at FF, output setup +33.0 ps at SS
+(``return_data[988]`` to ``ret_data[988]``), output hold +31.9 ps at FF,
+port-register skew of ``clk`` 49.5 ps against 50 ps at SS (0 of 1,188
+port registers over), clock skew 72.9 ps, 0 router violations, DRC clean
+in the deck's 150 sampled windows (47,019 markers in the 16 rules that
+stock blocks break too, not judged), LVS clean (partitions traced to
+their pins, not inside), IR 1.86% (13.0 mV), coverage 100% of lines and
+branches, mutants 100%, control mutants 95% (the one survivor, bit 26 of
+the ring node's update counter, as listed in the README), power 74.7 mW.
+The DRC deck took 1,445 s of the run, the longest check.
+
+Pictures of this build
+----------------------
+
+Each level's final database (``flow/common/picture.tcl``, from the
+clone's ``6_final.odb``), the top's routing-density map from the flow's
+final report (``final_congestion``), and the drop map of the top's
+release run (``$PYTHON_EXE scripts/ir_map.py
+build/signoff/cram_top/ir 0.7 2.0 runs/img/cram_top_ir_v1.0.png``)::
+
+  ir_map: VDD worst 5.64 mV (0.81%) at (196.1, 55.2), 99056 pins
+  ir_map: VSS worst 13.03 mV (1.86%) at (61.1, 247.5), 99056 pins
+
+.. image:: img/cram_top_final_v1.0.png
+   :width: 500
+
+.. image:: img/cram_alloc_final_v1.0.png
+   :width: 400
+
+.. image:: img/cram_replica_final_v1.0.png
+   :width: 400
+
+.. image:: img/cram_top_congestion_v1.0.png
+   :width: 500
+
+.. image:: img/cram_top_ir_v1.0.png
+   :width: 500
