@@ -9,11 +9,11 @@ three levels: the top `cram_top`, the allocator partition `cram_alloc` and
 the replica partition `cram_replica` (four instances). It is built for ASAP7
 at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![cram_top routed](runs/img/cram_top_final_cdcb8bb.png)
+![cram_top routed](runs/img/cram_top_final_v1.0.png)
 
 The picture is the top's final database after its ECO and fix stages,
-built with the flow of commit cdcb8bb on the partitions rebuilt and signed
-off at 6e53265 (`runs/cram_top_route.rst`): the four replicas around the
+from the clean checkout built for release 1.0 (commit f98c82e,
+`runs/release_1_0.rst`): the four replicas around the
 spine, the allocator at the north-west, the lane merge in the spine in
 columns at its bits' heights, the return register in its fence in the
 return region, and the ring node at the spine's foot.
@@ -21,15 +21,18 @@ return region, and the ring node at the spine's foot.
 ## Targets and results
 
 Each row names the run that made its figure, and `runs/runs.rst` gives
-each run's commit. Every level was rebuilt from the committed files on a
-new machine: the partitions at the flow of c613967 with the abstracts of
-6e53265, the top with the flow of 99401e9 (its ECO and fix stages run as
-a probe with the same scripts, `runs/cram_top_route.rst`). `cram_replica`,
-`cram_alloc`, `cram_top` and both B0 levels end in SIGNOFF PASS in whole
-runs, `make flat` passes, and so do the top's own checks; the partitions'
-recorded figures equal those of c613967 and f042992. These runs were not
-made by one `make signoff` on a clean checkout. Figures marked
-"f96d9a7" or "f042992" come from earlier builds. Function figures come from
+each run's commit. For release 1.0 a clean checkout was built by make
+(`make release` at f98c82e, the partitions by the same flow targets at
+a96b129, `runs/release_1_0.rst`): every level's final netlist, SPEF and
+DEF equal those of the earlier build (partitions at the flow of c613967
+with the abstracts of 6e53265, the top with the flow of 99401e9, whose
+ECO and fix stages had run as a probe), and `cram_replica`, `cram_alloc`
+and `cram_top` end in SIGNOFF PASS with the release bars
+(`signoff run --release`); the top's run was made again after its
+partitions' runs, as the Makefile now orders it (e60d42f). The B0 levels'
+release runs and the own checks of that build were running when this
+was written; their rows give the runs of the earlier build. Figures
+marked "f96d9a7" or "f042992" come from earlier builds. Function figures come from
 the whole sign-off runs, which run the bench at the top with each partition
 in place. Every figure that rests on the SRAM's typical-only view is an
 estimate.
@@ -41,17 +44,17 @@ estimate.
 | RTL line and branch coverage | 90% | 100% / 100% (A0); B0 allocator 158/158 lines, 33/33 branches | same, coverage; `make b0-function` |
 | mutants caught | 85% all, 70% control | top of 99401e9: 100% (30 of 30), control 95% (19 of 20, one survivor listed below); B0 allocator 30/30, 20/20 control | `runs/cram_top_route.rst`, mutants; `make b0-function` |
 | size | about 109,000 cells (estimate) | about 93,200 (replica 12,833 x 4 placed, allocator 28,981, top 12,582 in the first pass) | `doc/plan.rst`, Cell counts; sign-off figures |
-| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | `runs/cram_replica_route.rst`, rebuild on a new machine (6e53265; figures as at c613967) |
-| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | `runs/cram_alloc_route.rst`, rebuild on a new machine (6e53265; figures as at c613967) |
+| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | release run of f98c82e (`runs/release_1_0.rst`); figures as at c613967 |
+| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | release run of f98c82e (`runs/release_1_0.rst`); figures as at c613967 |
 | cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks on A0 of 6e53265: setup +1.0 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; GDS XOR: no front-end difference; scan shift passes; the router's own report ends at 21 where sign-off's routing check and LVS find none (listed) | `runs/b0_layout.rst`, run 8 |
-| cram_top, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +6.1 ps at SS (`req_index[138]` into `u_alloc`), output setup +33.0 ps, hold +9.0 ps at FF, port-register skew 49.5 ps, clock skew 72.9 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean | `runs/cram_top_route.rst`, flow of 99401e9 |
+| cram_top, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +6.1 ps at SS (`req_index[138]` into `u_alloc`), output setup +33.0 ps, hold +9.0 ps at FF, port-register skew 49.5 ps, clock skew 72.9 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean | release run of f98c82e (`runs/release_1_0.rst`); same figures as the flow of 99401e9 |
 | cram_top B0, whole sign-off | SIGNOFF PASS | PASS, 29 checks on A0's top of 99401e9 with the B0 allocator: setup +6.1 ps, hold +9.0 ps; no `[frozen]` table (the top's database is A0's, which sign-off refuses to compare with itself); GDS XOR of the hand-off's B0 top against its A0 top (99401e9): no front-end difference, M1 to M6 differ | `runs/b0_layout.rst`, the top in B0; `runs/cram_top_route.rst` |
-| cram_top global route | no overflow | 0 after 9 iterations on the abstracts with open margins (16 before, at c613967) | `runs/cram_top_route.rst`; congestion map `runs/img/cram_top_groute_f042992.png` (earlier build) |
+| cram_top global route | no overflow | 0 after 9 iterations on the abstracts with open margins (16 before, at c613967) | `runs/cram_top_route.rst`, and the same in the release build; its routing-density map `runs/img/cram_top_congestion_v1.0.png` |
 | routing violations, DRC, LVS | clean | every level clean in its sign-off; top: route stage 22, ECO round 20, its route in a session of its own 4, fix stage 0 | route records |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
 | SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2% (first pass, placed); top 0.4% of 12,365 cells (99401e9, final database) | `scripts/targets.sh` |
 | SRAM power at full read rate | at most 3.5 mW each | 3.25 and 3.35 mW (estimate) | `scripts/targets.sh cram_replica` |
-| static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (13.0 mV; sign-off ir of 99401e9) | sign-off ir; map `runs/img/cram_top_ir.png` (f96d9a7) |
+| static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (13.0 mV; release run of f98c82e) | sign-off ir; map `runs/img/cram_top_ir_v1.0.png` (release run) |
 | spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top of 99401e9 (final database): 93 clusters, 4.79%, reach 13.93 um, no spare input off its tie, every spare flip-flop on a local leaf (check passes) | placement logs, `scripts/targets.sh cram_top` |
 | clock insertion and skew, flat | at most 595 ps, 100 ps | 99401e9: 564.5 ps, skew 78.0 ps at SS, 62.0 ps at FF (pass) | `make flat`; `runs/cram_top_route.rst` |
 | flat setup and hold, both modes | no negative slack | 99401e9: setup +0.9 ps at SS in func (`ret_data[985]`, -2.8 ps at cdcb8bb before the 25 ps ECO margin), hold +4.2 ps at FF; both modes at both corners pass | `make flat`; `runs/cram_top_route.rst` |
