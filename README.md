@@ -57,7 +57,7 @@ estimate.
 | static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (13.0 mV; release run of f98c82e) | sign-off ir; map `runs/img/cram_top_ir_v1.0.png` (release run) |
 | spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top of 99401e9 (final database): 93 clusters, 4.79%, reach 13.93 um, no spare input off its tie, every spare flip-flop on a local leaf (check passes) | placement logs, `scripts/targets.sh cram_top` |
 | clock insertion and skew, flat | at most 595 ps, 100 ps | 99401e9: 564.5 ps, skew 78.0 ps at SS, 62.0 ps at FF (pass) | `make flat`; `runs/cram_top_route.rst` |
-| flat setup and hold, both modes | no negative slack | 99401e9: setup +0.9 ps at SS in func (`ret_data[985]`, -2.8 ps at cdcb8bb before the 25 ps ECO margin), hold +4.2 ps at FF; both modes at both corners pass | `make flat`; `runs/cram_top_route.rst` |
+| flat setup and hold, both modes | no negative slack | 99401e9: setup +0.9 ps at SS in func (`ret_data[985]`, -2.8 ps at cdcb8bb before the 25 ps ECO margin), hold +4.2 ps at FF; both modes at both corners pass. B0 (`make flat-b0`, the B0 allocator of run 8 in that top): setup +1.0 ps at SS, hold +4.2 ps at FF, all pass | `make flat`, `make flat-b0`; `runs/cram_top_route.rst`, `runs/b0_layout.rst` run 9 |
 | scan | every flip-flop on a chain of at most 200, shift through every chain | routed netlists of the top of 99401e9 and its partitions: 74 chains, 11,412 flip-flops (369 spares), all shift | `make scan-shift`; `runs/cram_top_route.rst` |
 
 ## What is closed and what is open
@@ -84,13 +84,14 @@ constrained and crossings checks called for; B0 changes no file of `rtl/`.
 
 Open, with figures and causes in `signoff/pending` and the run records:
 
-- a whole `make signoff` on a clean checkout, and release 1.0
-  (`signoff run --release` on every level from it); the ECO and fix
-  stages of the signed-off top ran as a probe with the committed scripts
-  and were not rebuilt by make with the margin in its configuration;
-- `make flat` with the B0 allocator, which was not run;
-- the B0 allocator's router report ends at 21 violations that sign-off's
-  routing check and LVS do not find; which is right was not separated;
+- release 1.0: the A0 levels' release runs on the clean build pass; the
+  B0 levels' release runs, the own checks of that build and its hand-off
+  sets were running when this was written (`runs/release_1_0.rst`);
+- the B0 allocator's router report ended at 21 violations in its ECO
+  session, which sign-off's routing check and LVS did not find. The
+  layout now routes the patch again in a session of its own, which took
+  them to 0 in a probe whose whole sign-off passed (`runs/b0_layout.rst`,
+  run 9); why the ECO's own session stays at 21 was not separated;
 - the mutants check's one survivor, bit 26 of the ring node's update
   counter, stays in the sign-off's count: its bench would have to write
   into the design, which the design check refuses, so the case that kills
