@@ -147,3 +147,24 @@ build/signoff/cram_top/ir 0.7 2.0 runs/img/cram_top_ir_v1.0.png``)::
 
 .. image:: img/cram_top_ir_v1.0.png
    :width: 500
+
+How the release run was completed
+---------------------------------
+
+``make release`` at f98c82e would have gone on to B0's sign-offs side by
+side, where the B0 top's levels check would meet the same order fault,
+and it stops before the hand-off sets once a sign-off has failed. With
+the top's A0 failure known, ``make release`` (its ``signoff`` step's
+shell) was stopped while B0's build (``b0-build``: ``b0-synth``,
+``b0-layout``, ``b0-top``) ran on, and what the Makefile of e60d42f does
+after it was run in the same clone by a script of the same commands, in
+the Makefile's order: the own checks (``make -k own-checks``), ``make
+flat-b0`` once B0's layout was stamped, ``signoff run
+signoff/cram_alloc_b0.toml --release -j 3``, then ``signoff run
+signoff/cram_top_b0.toml --release -j 8`` after ``b0-top``, then
+``scripts/handoff.sh b0``. The A0 set was made as ``make release`` makes
+it: ``make -f flow/flow.mk LEVEL=cram_top abstract`` (its LEF and one
+Liberty per corner, each in a session of its own; ``check_abstract``:
+1,845 pin shapes, 0 blocked) and ``scripts/handoff.sh a0
+build/handoff/a0``. A single ``make release`` with the ordering of
+e60d42f has not run through from start to end.
