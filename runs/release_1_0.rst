@@ -168,3 +168,35 @@ Liberty per corner, each in a session of its own; ``check_abstract``:
 1,845 pin shapes, 0 blocked) and ``scripts/handoff.sh a0
 build/handoff/a0``. A single ``make release`` with the ordering of
 e60d42f has not run through from start to end.
+
+Own checks of the release build
+-------------------------------
+
+``make -k own-checks`` in the clone (exit 0)::
+
+  SCAN PASS   cram_replica: 1,602 flip-flops on 10 chains (42 spares); cram_alloc: 3,471 on 24 (108 spares, 24 lockup latches);
+              cram_top with its partitions: 11,412 flip-flops on 74 chains (369 spares), every bit shifted through
+  targets cram_replica: PASS   start 48.0%, SLVT 0.3%, spares 2.01% (reach 12.85 um), SRAM 3.19 and 3.27 mW at full read rate (estimate)
+  targets cram_alloc: PASS     start 51.8%, SLVT 0.2%, spares 2.10% (reach 7.44 um)
+  targets cram_top: PASS       SLVT 0.4% of 12,365 cells, spares 93 clusters, 4.79%, reach 13.93 um, 0 flip-flops off a local leaf
+  FOUR-STATE PASS: no control output unknown in 100 cycles after reset
+  PASS  constant selects: gnt_sel[65:64]=2'b00 gnt_sel[131:128]=4'b0000 gnt_sel[197:192]=6'b000000
+  FLAT PASS (each of slow func, slow shift, fast func, fast shift)
+    slow func setup WNS  0.9 ps, hold WNS 19.7 ps, clk insertion 564.5 ps, skew 78.0 ps
+    fast func setup WNS  168.3 ps, hold WNS 4.2 ps, clk insertion 379.4 ps, skew 62.0 ps
+    shift: setup 4,649.7 ps (SS), hold 4.6 ps (FF)
+
+The figures equal those of the earlier build of 99401e9.
+
+B0's layout in the clone
+------------------------
+
+``b0-layout`` ran the patch on the clone's A0 allocator, then the reroute
+step of f98c82e::
+
+  [INFO FLW-0971] B0: 64722 cells, every master and place as in A0.
+  [INFO FLW-0990] ECO reroute: router violations 21 before, 0 after.
+
+The ECO's router iterations read as in run 8 of ``runs/b0_layout.rst``
+(228, 23, 283, 47, ..., 21), and the final netlist, SPEF and DEF equal
+those of the probe of run 9, whose whole sign-off passed.
