@@ -200,3 +200,22 @@ step of f98c82e::
 The ECO's router iterations read as in run 8 of ``runs/b0_layout.rst``
 (228, 23, 283, 47, ..., 21), and the final netlist, SPEF and DEF equal
 those of the probe of run 9, whose whole sign-off passed.
+
+B0's release runs
+-----------------
+
+``make flat-b0`` on the clone's B0 allocator (exit 0): FLAT PASS at both
+corners in both modes; setup +1.0 ps at SS in func, hold +3.4 ps at FF
+(+4.2 ps with run 8's B0 allocator before the reroute step), shift
+setup +4,649.7 ps, shift hold +4.7 ps.
+
+The B0 allocator (``signoff run signoff/cram_alloc_b0.toml --release -j
+3``)::
+
+  PASS  frozen       7 of 7 items passed, 69 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: ... cell_area_um2=4118.7 wire_length_um=2.4058e+05 power_mw=19.522 period_ns=1 setup_slack_ns=0.000756 hold_slack_ns=0.009918 ...
+  SIGNOFF PASS cram_alloc_b0: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+
+``frozen`` compares it with the clone's A0 allocator: ports, pins, pin
+order, outline, placement, base layers and clock tree unchanged.

@@ -80,4 +80,11 @@ cram_top_route     top       flat      cdcb8bb    -2.8      -2.8         +19.7  
 cram_top_route     top       ECO       99401e9    +15.2     --           +8.8         0            0       setup margin 25 ps; probe, fix 4 to 0
 cram_top_route     top       sign-off  99401e9    +6.1      0            +9.0         0            0       1,558.9, A0 and B0 PASS
 cram_top_route     top       flat      99401e9    +0.9      0            +4.2         --           --      skew 78.0 ps SS, FLAT PASS
+release_1_0        replica   sign-off  f98c82e    +37.1     0            +5.4         0            0       1,678.9, clean build, PASS
+release_1_0        alloc     sign-off  f98c82e    +0.9      0            +10.0        0            0       4,118.7, clean build, PASS
+release_1_0        top       route     f98c82e    --        --           --           0            22 rt   ECO 20, reroute 4, fix 0
+release_1_0        top       sign-off  f98c82e    +6.1      0            +9.0         0            0       1,558.9, after partitions, PASS
+release_1_0        top       flat      f98c82e    +0.9      0            +4.2         --           --      skew 78.0 ps SS, FLAT PASS
+release_1_0        alloc B0  sign-off  f98c82e    +0.8      0            +9.9         --           0       reroute 21 to 0, PASS
+release_1_0        top       flat B0   f98c82e    +1.0      0            +3.4         --           --      make flat-b0, FLAT PASS
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================
