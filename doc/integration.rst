@@ -21,8 +21,9 @@ Hand-off views
 Both revisions are delivered. A0 is the block as closed, and B0 is its
 metal-only respin for the next stepping (see Spare cells and Revision B0).
 ``make handoff`` builds the views of each revision from its routed database
-under ``build/handoff/a0/`` and ``build/handoff/b0/``. None has been built
-yet.
+under ``build/handoff/a0/`` and ``build/handoff/b0/``, and ``make release``
+builds them after the release sign-off of every level. The sets of
+release 1.0 were built so from a clean checkout (``runs/release_1_0.rst``).
 
 =========== ========================================================================
 view        contents
@@ -194,11 +195,12 @@ same targets.
 Figures at hand-off
 -------------------
 
-The figures come from the runs named in ``runs/runs.rst``: every level
-rebuilt from the committed files, the partitions at 6e53265 and the top
-with the flow of 99401e9, each read by its whole sign-off (SIGNOFF PASS for
-A0 and B0 at every level) and the die by flat timing, which passes at both
-corners in both modes. The set is not yet released (``README.md``).
+The figures come from the build of release 1.0 (``runs/release_1_0.rst``):
+a clean checkout built by make at f98c82e, whose every level's netlist,
+SPEF and DEF equal those of the earlier build (the partitions at
+6e53265, the top with the flow of 99401e9), each read by its whole
+sign-off with the release bars, and the die by flat timing, which passes
+at both corners in both modes in A0 and in B0.
 
 ================================ ================= ===================
 figure                           target            measured
@@ -214,7 +216,7 @@ static drop per rail             at most 3%        top 1.86% (VSS),
                                                    replica 0.48%,
                                                    allocator 0.72%, each
                                                    from its own pins
-SRAM power, each                 at most 3.5 mW    3.25 and 3.35 mW,
+SRAM power, each                 at most 3.5 mW    3.19 and 3.27 mW,
                                                    estimate
 return bytes per cycle           at least 128      128, RTL workload run
 first-beat latency               at most 10 cycles 6, RTL workload run

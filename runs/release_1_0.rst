@@ -219,3 +219,44 @@ The B0 allocator (``signoff run signoff/cram_alloc_b0.toml --release -j
 
 ``frozen`` compares it with the clone's A0 allocator: ports, pins, pin
 order, outline, placement, base layers and clock tree unchanged.
+
+The B0 top (``signoff run signoff/cram_top_b0.toml --release -j 8``,
+after the B0 allocator's run and ``b0-top``)::
+
+  figures: ... cell_area_um2=1558.9 wire_length_um=6.9643e+05 power_mw=74.692 period_ns=1 setup_slack_ns=0.006058 hold_slack_ns=0.009047 ...
+  SIGNOFF PASS cram_top_b0: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup +6.1 ps, hold +9.0 ps, 0 router violations, DRC clean in the
+sampled windows, IR 1.86%, clock skew 72.9 ps. ``frozen`` is N/A here
+by design (the top's database is A0's; ``signoff/cram_top_b0.toml``).
+
+Hand-off sets
+-------------
+
+``scripts/handoff.sh a0 build/handoff/a0`` and ``scripts/handoff.sh b0
+build/handoff/b0`` (exit 0 each) wrote 29 and 30 files: for each level
+the routed database, GDS, netlist, SPEF, the SDC of each mode, the
+spare map and its log, and the sign-off report of its release run; for
+the top its LEF and the Liberty of each corner. B0's allocator XOR
+against A0 (``cram_alloc_xor.txt``)::
+
+  layers differing outside the front end: M1 drawing (19/0), M2 drawing (20/0), V1 drawing (21/0), V2 drawing (25/0), M3 drawing (30/0), V3 drawing (35/0), M4 drawing (40/0), V4 drawing (45/0), M5 drawing (50/0), V5 drawing (55/0), M6 drawing (60/0)
+  gds_xor: PASS no front-end layer differs (36 layers compared in 72 s)
+
+and the two sets' top GDS (``$PYTHON_EXE scripts/gds_xor.py
+build/handoff/a0/cram_top.gds build/handoff/b0/cram_top.gds``)::
+
+  gds_xor: PASS no front-end layer differs (44 layers compared in 128 s)
+
+Not run or not judged here
+--------------------------
+
+* A single ``make release`` with the order of e60d42f, from start to
+  end (above).
+* ``lock``: N/A in the clone (no locked copy beside it); ``signoff
+  lock`` in the working repository passes.
+* The release runs judge DRC in the deck's 150 sampled windows of the
+  top (``--seed`` draws others); no run with another seed was made.
+* ``make model`` (the Murphi models) and ``make b0-function`` were not
+  part of this build; their last runs are in ``runs/b0_function.rst``
+  and the README.

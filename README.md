@@ -29,10 +29,11 @@ with the abstracts of 6e53265, the top with the flow of 99401e9, whose
 ECO and fix stages had run as a probe), and `cram_replica`, `cram_alloc`
 and `cram_top` end in SIGNOFF PASS with the release bars
 (`signoff run --release`); the top's run was made again after its
-partitions' runs, as the Makefile now orders it (e60d42f). The B0 levels'
-release runs and the own checks of that build were running when this
-was written; their rows give the runs of the earlier build. Figures
-marked "f96d9a7" or "f042992" come from earlier builds. Function figures come from
+partitions' runs, as the Makefile now orders it (e60d42f). In the same
+clone, B0's layout (with its new reroute step), `cram_alloc_b0` and
+`cram_top_b0` end in SIGNOFF PASS with the release bars, and `make
+flat`, `make flat-b0` and the own checks pass. Figures marked "f96d9a7"
+or "f042992" come from earlier builds. Function figures come from
 the whole sign-off runs, which run the bench at the top with each partition
 in place. Every figure that rests on the SRAM's typical-only view is an
 estimate.
@@ -42,23 +43,48 @@ estimate.
 | return bandwidth, workload | at least 128 B/cycle | 128 B/cycle (A0 and B0) | `signoff run signoff/cram_replica.toml`, bench; `runs/b0_layout.rst`, run 4 |
 | first-beat latency | at most 10 cycles | 6 cycles (A0 and B0); 13 and 16 cycles with a warp queue of 3 and 4, so the depth stays 2 | same; `runs/warp_queue_depth.rst` |
 | RTL line and branch coverage | 90% | 100% / 100% (A0); B0 allocator 158/158 lines, 33/33 branches | same, coverage; `make b0-function` |
-| mutants caught | 85% all, 70% control | top of 99401e9: 100% (30 of 30), control 95% (19 of 20, one survivor listed below); B0 allocator 30/30, 20/20 control | `runs/cram_top_route.rst`, mutants; `make b0-function` |
+| mutants caught | 85% all, 70% control | top, release run: 100% (30 of 30), control 95% (19 of 20, one survivor listed below); B0 allocator 30/30, 20/20 control | `runs/release_1_0.rst`, mutants; `make b0-function` |
 | size | about 109,000 cells (estimate) | about 93,200 (replica 12,833 x 4 placed, allocator 28,981, top 12,582 in the first pass) | `doc/plan.rst`, Cell counts; sign-off figures |
 | cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | release run of f98c82e (`runs/release_1_0.rst`); figures as at c613967 |
 | cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | release run of f98c82e (`runs/release_1_0.rst`); figures as at c613967 |
-| cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks on A0 of 6e53265: setup +1.0 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; GDS XOR: no front-end difference; scan shift passes; the router's own report ends at 21 where sign-off's routing check and LVS find none (listed) | `runs/b0_layout.rst`, run 8 |
+| cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks (release bars): setup +0.8 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; the router's own report 0 after the reroute step (21 before it); GDS XOR: no front-end difference | release run of f98c82e (`runs/release_1_0.rst`); `runs/b0_layout.rst`, run 9 |
 | cram_top, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +6.1 ps at SS (`req_index[138]` into `u_alloc`), output setup +33.0 ps, hold +9.0 ps at FF, port-register skew 49.5 ps, clock skew 72.9 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean | release run of f98c82e (`runs/release_1_0.rst`); same figures as the flow of 99401e9 |
-| cram_top B0, whole sign-off | SIGNOFF PASS | PASS, 29 checks on A0's top of 99401e9 with the B0 allocator: setup +6.1 ps, hold +9.0 ps; no `[frozen]` table (the top's database is A0's, which sign-off refuses to compare with itself); GDS XOR of the hand-off's B0 top against its A0 top (99401e9): no front-end difference, M1 to M6 differ | `runs/b0_layout.rst`, the top in B0; `runs/cram_top_route.rst` |
+| cram_top B0, whole sign-off | SIGNOFF PASS | PASS, 29 checks (release bars) on A0's top with the B0 allocator: setup +6.1 ps, hold +9.0 ps; no `[frozen]` table (the top's database is A0's, which sign-off refuses to compare with itself); GDS XOR of the B0 top against A0's: no front-end difference, M1 to M6 differ | release run of f98c82e (`runs/release_1_0.rst`) |
 | cram_top global route | no overflow | 0 after 9 iterations on the abstracts with open margins (16 before, at c613967) | `runs/cram_top_route.rst`, and the same in the release build; its routing-density map `runs/img/cram_top_congestion_v1.0.png` |
-| routing violations, DRC, LVS | clean | every level clean in its sign-off; top: route stage 22, ECO round 20, its route in a session of its own 4, fix stage 0 | route records |
+| routing violations, DRC, LVS | clean | every level clean in its sign-off; top: route stage 22, ECO round 20, its route in a session of its own 4, fix stage 0; B0 allocator: ECO 21, its route in a session of its own 0 | route records; `runs/release_1_0.rst` |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
 | SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2% (first pass, placed); top 0.4% of 12,365 cells (99401e9, final database) | `scripts/targets.sh` |
-| SRAM power at full read rate | at most 3.5 mW each | 3.25 and 3.35 mW (estimate) | `scripts/targets.sh cram_replica` |
+| SRAM power at full read rate | at most 3.5 mW each | 3.19 and 3.27 mW (estimate; release build) | `scripts/targets.sh cram_replica` |
 | static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (13.0 mV; release run of f98c82e) | sign-off ir; map `runs/img/cram_top_ir_v1.0.png` (release run) |
-| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.31% and 2.27% (placed); top of 99401e9 (final database): 93 clusters, 4.79%, reach 13.93 um, no spare input off its tie, every spare flip-flop on a local leaf (check passes) | placement logs, `scripts/targets.sh cram_top` |
-| clock insertion and skew, flat | at most 595 ps, 100 ps | 99401e9: 564.5 ps, skew 78.0 ps at SS, 62.0 ps at FF (pass) | `make flat`; `runs/cram_top_route.rst` |
-| flat setup and hold, both modes | no negative slack | 99401e9: setup +0.9 ps at SS in func (`ret_data[985]`, -2.8 ps at cdcb8bb before the 25 ps ECO margin), hold +4.2 ps at FF; both modes at both corners pass. B0 (`make flat-b0`, the B0 allocator of run 8 in that top): setup +1.0 ps at SS, hold +4.2 ps at FF, all pass | `make flat`, `make flat-b0`; `runs/cram_top_route.rst`, `runs/b0_layout.rst` run 9 |
-| scan | every flip-flop on a chain of at most 200, shift through every chain | routed netlists of the top of 99401e9 and its partitions: 74 chains, 11,412 flip-flops (369 spares), all shift | `make scan-shift`; `runs/cram_top_route.rst` |
+| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.01% and 2.10% (final databases, reach 12.85 and 7.44 um); top of the release build (final database): 93 clusters, 4.79%, reach 13.93 um, no spare input off its tie, every spare flip-flop on a local leaf (check passes) | placement logs, `scripts/targets.sh cram_top` |
+| clock insertion and skew, flat | at most 595 ps, 100 ps | 564.5 ps, skew 78.0 ps at SS, 62.0 ps at FF (pass), A0 and B0 | `make flat`, `make flat-b0` on the release build |
+| flat setup and hold, both modes | no negative slack | release build: setup +0.9 ps at SS in func (`ret_data[985]`, -2.8 ps at cdcb8bb before the 25 ps ECO margin), hold +4.2 ps at FF; both modes at both corners pass. B0 (`make flat-b0`): setup +1.0 ps at SS, hold +3.4 ps at FF, all pass | `make flat`, `make flat-b0`; `runs/release_1_0.rst` |
+| scan | every flip-flop on a chain of at most 200, shift through every chain | routed netlists of the release build's top and partitions: 74 chains, 11,412 flip-flops (369 spares), all shift | `make scan-shift`; `runs/release_1_0.rst` |
+
+## Release 1.0
+
+Release 1.0 is the block in both revisions, A0 and its metal-only
+respin B0, as built by make from a clean checkout of commit f98c82e and
+signed off there with the release bars (`runs/release_1_0.rst`); the
+tag `v1.0` is on the commit that records it, which changes records and
+documents only. It contains:
+
+- the RTL of every level (`rtl/`) and B0's changes as patches on it
+  (`eco/b0`), the bench, the models and the constraints of both modes;
+- the flow (`flow/`, `Makefile`, `eco/b0.mk`) that rebuilds each level
+  and revision to GDS and its views: `make release` rebuilds the
+  databases, runs every sign-off and the own checks, and writes the
+  hand-off sets listed under Hand-off;
+- SIGNOFF PASS with `signoff run --release` for `cram_replica` (28
+  checks), `cram_alloc` (27), `cram_top` (29), `cram_alloc_b0` (28) and
+  `cram_top_b0` (29), the figures in the table above;
+- flat timing of the die in A0 and B0, scan shift, targets, spares, the
+  four-state run, the constant-select proof, and B0's GDS XOR against
+  A0 (no front-end layer differs), all passing;
+- `doc/integration.rst` for the chip team.
+
+What is open in 1.0 is listed below, each item with its figure and
+cause.
 
 ## What is closed and what is open
 
@@ -75,23 +101,30 @@ sources (`eco/b0`), and every level's whole sign-off: `cram_replica`,
 `cram_alloc`, `cram_alloc_b0`, `cram_top` and `cram_top_b0` end in SIGNOFF PASS in whole
 runs (both modes, SS, TT and FF) on the rebuild from the committed files,
 with their figures recorded in `runs/signoff.csv`. Flat timing of the die
-(`make flat`) and the top's own checks (scan shift, targets, spares) pass
-on its final database.
+(`make flat`, `make flat-b0`) and the own checks (scan shift, targets,
+spares) pass on the final databases. Release 1.0: a clean checkout built
+by make, every level of A0 and B0 in SIGNOFF PASS with the release bars,
+and the hand-off sets of both revisions (`runs/release_1_0.rst`).
 
 RTL freeze is declared at commit 220ecda. Since then `rtl/cram_top.v` ties
 the replicas' selects of lanes below their index low, which the sign-off
 constrained and crossings checks called for; B0 changes no file of `rtl/`.
 
-Open, with figures and causes in `signoff/pending` and the run records:
+Open (`signoff/pending` is empty: no sign-off check fails), with figures
+and causes in the run records:
 
-- release 1.0: the A0 levels' release runs on the clean build pass; the
-  B0 levels' release runs, the own checks of that build and its hand-off
-  sets were running when this was written (`runs/release_1_0.rst`);
-- the B0 allocator's router report ended at 21 violations in its ECO
-  session, which sign-off's routing check and LVS did not find. The
-  layout now routes the patch again in a session of its own, which took
-  them to 0 in a probe whose whole sign-off passed (`runs/b0_layout.rst`,
-  run 9); why the ECO's own session stays at 21 was not separated;
+- a single `make release` with the Makefile's order of e60d42f has not
+  run from start to end: the release run of f98c82e failed the top's
+  levels and record checks only because the top's sign-off ran beside
+  its partitions'; it was completed in the same clone with the same
+  commands in the fixed order (`runs/release_1_0.rst`);
+- `lock` is N/A in the release runs, since the clean clone has no locked
+  copy beside it; `signoff lock` in the working repository at the same
+  commit passes;
+- the B0 allocator's ECO session ends its route at 21 router violations,
+  where a new session reads 4 on the same wires; the reroute step takes
+  them to 0, and why the two sessions differ was not separated (as at the
+  top's ECO round);
 - the mutants check's one survivor, bit 26 of the ring node's update
   counter, stays in the sign-off's count: its bench would have to write
   into the design, which the design check refuses, so the case that kills
@@ -107,18 +140,18 @@ No locked limit was found to misstate the requirements.
 
 ## Hand-off
 
-`make handoff` ran on the databases of commit 99401e9 (the partitions
-rebuilt at 6e53265, the top with its 25 ps ECO margin) and wrote `build/handoff/a0` and
-`build/handoff/b0`, which are rebuilt, not committed. Each holds, for
-`cram_top`, `cram_alloc` and `cram_replica`: the routed database (`.odb`),
-GDS, netlist (`.v`), SPEF, the SDC of each mode, the spare map (`.csv`,
-each spare's cell, position, clock leaf and chain, and in B0 which are used
-and for what) and the whole sign-off's `report.json` (`signoff/`); and for
-the top its LEF and one Liberty view per corner. B0 adds the allocator's
-GDS XOR against A0 (`cram_alloc_xor.txt`). In B0 the replica is A0's, 33
-of the allocator's 756 spare cells are used and none of the top's, and the
-top's database is A0's. The set is not released: release 1.0 waits on a
-whole `make signoff` from a clean checkout. `doc/integration.rst` describes the block for the chip
+Release 1.0 built `build/handoff/a0` and `build/handoff/b0` from the
+clean checkout of f98c82e after every level's release run
+(`runs/release_1_0.rst`); they are rebuilt by `make release` or `make
+handoff`, not committed. Each holds, for `cram_top`, `cram_alloc` and
+`cram_replica`: the routed database (`.odb`), GDS, netlist (`.v`), SPEF,
+the SDC of each mode, the spare map (`.csv`, each spare's cell,
+position, clock leaf and chain, and in B0 which are used and for what)
+and the whole sign-off's `report.json` (`signoff/`); and for the top its
+LEF and one Liberty view per corner. B0 adds the allocator's GDS XOR
+against A0 (`cram_alloc_xor.txt`: no front-end layer differs, M1 to M6 and V1 to V5 differ). In B0 the replica is A0's,
+33 of the allocator's 756 spare cells are used and none of the top's,
+and the top's database is A0's. `doc/integration.rst` describes the block for the chip
 team.
 
 ## Using the repository
@@ -127,11 +160,11 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It passed on a clean checkout of commit a1131ff with an empty HOME (19
-checks passed, none failed, about 9 minutes), as it did on cf0c45f,
+It passed on a clean checkout of commit fa4211a with an empty HOME (19
+checks passed, none failed), as it did on f98c82e, a1131ff, cf0c45f,
 cdcb8bb, 6e53265, 09596d5, c613967, f816622, adc7130, ee19d11, f48043b,
-cc18511, 413360b, 6d5add8 and a3dc06d. Later commits change the README
-only.
+cc18511, 413360b, 6d5add8 and a3dc06d. Later commits change the README,
+records and documents only.
 It runs `signoff run
 signoff/cram_top.toml --only lock,design,bench,coverage,mutants`,
 the four-state Icarus run, the proof of the constant lane selects, the test
