@@ -75,7 +75,9 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        of ``runs/b0_layout.rst``). The top in B0 ends in SIGNOFF PASS on
        the A0 top of cdcb8bb with the B0 allocator's views, which times
        this route at every corner (setup +5.3 ps and hold +9.0 ps at
-       their worst elsewhere; ``runs/b0_layout.rst``, the top in B0).
+       their worst elsewhere; ``runs/b0_layout.rst``, the top in B0),
+       and so does the release run of 1.0 (setup +6.1 ps, hold +9.0 ps;
+       ``runs/release_1_0.rst``).
    * - R5
      - Spare flip-flops with SE and SI tied are on no chain, so the pass
        counters that B0 builds from them leave the block without full scan.
@@ -89,7 +91,9 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        pass counts (``runs/b0_function.rst``); the scan shift run of the
        B0 allocator's routed netlist (runs 5 to 8 of
        ``runs/b0_layout.rst``) passes with all 3,471 flip-flops on chains,
-       its 108 spares among them.
+       its 108 spares among them. Release 1.0's own checks ran the A0
+       scan shift of every level again (``runs/release_1_0.rst``); B0's
+       scan shift was not part of that build.
    * - R6
      - A request with ``req_mask`` zero finds no leader, needs no pass and
        returns no beat, so its tag never comes back.
@@ -173,7 +177,8 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        (``runs/b0_function.rst``). The B0 runs of the Murphi models
        (``ordering_b0``, ``pipeline_b0``). The bench check of the whole
        B0 sign-offs runs the same case: ``cram_alloc_b0`` (run 8 of
-       ``runs/b0_layout.rst``) and ``cram_top_b0`` (the top in B0).
+       ``runs/b0_layout.rst``) and ``cram_top_b0`` (the top in B0), and
+       the release runs of both (``runs/release_1_0.rst``).
    * - S3
      - Under a full-rate update stream of one parity the queue settles at
        three lines and updates keep priority, so B0 Change 1 does not bound
@@ -186,7 +191,8 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        even slots and the two requests behind them wait until the stream
        pauses (``runs/b0_function.rst``); in the bench check of the whole
        B0 sign-offs of run 8 and of the top in B0
-       (``runs/b0_layout.rst``).
+       (``runs/b0_layout.rst``), and in the release runs of both
+       (``runs/release_1_0.rst``).
    * - L1
      - At 0.133 um\ :sup:`2` a cell, the synthesized allocator fills a
        100 x 42 um partition to about 96%.
