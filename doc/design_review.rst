@@ -92,8 +92,8 @@ covers it. Bench runs are named by their plusargs of ``cram_tb``.
        B0 allocator's routed netlist (runs 5 to 8 of
        ``runs/b0_layout.rst``) passes with all 3,471 flip-flops on chains,
        its 108 spares among them. Release 1.0's own checks ran the A0
-       scan shift of every level again (``runs/release_1_0.rst``); B0's
-       scan shift was not part of that build.
+       scan shift of every level again, and B0's routed allocator of that
+       build passes it too (``runs/release_1_0.rst``).
    * - R6
      - A request with ``req_mask`` zero finds no leader, needs no pass and
        returns no beat, so its tag never comes back.

@@ -248,6 +248,18 @@ build/handoff/a0/cram_top.gds build/handoff/b0/cram_top.gds``)::
 
   gds_xor: PASS no front-end layer differs (44 layers compared in 128 s)
 
+Scan shift of the B0 allocator of this build (``scripts/scan_shift.sh
+cram_alloc build/b0/layout/results/asap7/cram_alloc/b0/6_final.v``, run
+by hand after the release runs)::
+
+  flip-flops 3471, on chains 3471, on no chain 0, spare flip-flops 108 (108 on chains)
+  BENCH CHAINS MATCH 24
+  SCAN PASS
+
+The top XOR's layer list: M1, M2, V1, V2, M3, V3, M4, V4, M5, V5 and M6
+differ (all inside the allocator's patch area; 3,331 polygons on M2 and
+2,789 on M3), and no layer above M6 or below M1.
+
 Not run or not judged here
 --------------------------
 
