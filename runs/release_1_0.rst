@@ -257,8 +257,8 @@ by hand after the release runs)::
   SCAN PASS
 
 The top XOR's layer list: M1, M2, V1, V2, M3, V3, M4, V4, M5, V5 and M6
-differ (all inside the allocator's patch area; 3,331 polygons on M2 and
-2,789 on M3), and no layer above M6 or below M1.
+differ (3,331 polygons on M2 and 2,789 on M3; where they lie was not
+read in this run), and no layer above M6 or below M1.
 
 Not run or not judged here
 --------------------------
