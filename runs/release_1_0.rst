@@ -272,3 +272,20 @@ Not run or not judged here
 * ``make model`` (the Murphi models) and ``make b0-function`` were not
   part of this build; their last runs are in ``runs/b0_function.rst``
   and the README.
+
+A single make release on the tagged commit
+------------------------------------------
+
+``make release`` was started once more in the same clone on 5a9b9b8
+(tag ``v1.0``; the commits after f98c82e change the Makefile's order and
+records only). Every flow stage read unchanged by content (``cram_top
+fix: unchanged``, ``b0-layout: unchanged``), and the sign-offs ran in the
+Makefile's order::
+
+  SIGNOFF PASS cram_replica: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cram_alloc: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cram_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cram_alloc_b0: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+
+The B0 top's run, the own checks and the hand-off sets of that
+invocation were still running when this was written.
