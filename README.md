@@ -113,11 +113,14 @@ constrained and crossings checks called for; B0 changes no file of `rtl/`.
 Open (`signoff/pending` is empty: no sign-off check fails), with figures
 and causes in the run records:
 
-- a single `make release` with the Makefile's order of e60d42f has not
-  run from start to end: the release run of f98c82e failed the top's
-  levels and record checks only because the top's sign-off ran beside
-  its partitions'; it was completed in the same clone with the same
-  commands in the fixed order (`runs/release_1_0.rst`);
+- a single `make release` from start to end: the release run of
+  f98c82e failed the top's levels and record checks only because the
+  top's sign-off ran beside its partitions', and was completed in the
+  same clone with the same commands in the fixed order (e60d42f). A
+  second `make release` on the tagged commit has since passed the release
+  runs of `cram_replica`, `cram_alloc`, `cram_top` and `cram_alloc_b0`;
+  its B0 top run, own checks and hand-off sets were running when this
+  was written (`runs/release_1_0.rst`);
 - `lock` is N/A in the release runs, since the clean clone has no locked
   copy beside it; `signoff lock` in the working repository at the same
   commit passes;
