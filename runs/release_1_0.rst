@@ -287,5 +287,9 @@ Makefile's order::
   SIGNOFF PASS cram_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
   SIGNOFF PASS cram_alloc_b0: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
 
-The B0 top's run, the own checks and the hand-off sets of that
-invocation were still running when this was written.
+  SIGNOFF PASS cram_top_b0: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The own checks (scan shift and targets of every level, flat timing in A0
+and B0 at both corners in both modes: eight FLAT PASS) passed, the
+hand-off sets were written again, and ``make release`` ended with exit
+0: one invocation of make from start to end, with the Makefile's order.

@@ -104,7 +104,9 @@ with their figures recorded in `runs/signoff.csv`. Flat timing of the die
 (`make flat`, `make flat-b0`) and the own checks (scan shift, targets,
 spares) pass on the final databases. Release 1.0: a clean checkout built
 by make, every level of A0 and B0 in SIGNOFF PASS with the release bars,
-and the hand-off sets of both revisions (`runs/release_1_0.rst`).
+and the hand-off sets of both revisions (`runs/release_1_0.rst`); a
+second `make release` on the tagged commit ran from start to end with
+exit 0, every release run passing.
 
 RTL freeze is declared at commit 220ecda. Since then `rtl/cram_top.v` ties
 the replicas' selects of lanes below their index low, which the sign-off
@@ -113,14 +115,6 @@ constrained and crossings checks called for; B0 changes no file of `rtl/`.
 Open (`signoff/pending` is empty: no sign-off check fails), with figures
 and causes in the run records:
 
-- a single `make release` from start to end: the release run of
-  f98c82e failed the top's levels and record checks only because the
-  top's sign-off ran beside its partitions', and was completed in the
-  same clone with the same commands in the fixed order (e60d42f). A
-  second `make release` on the tagged commit has since passed the release
-  runs of `cram_replica`, `cram_alloc`, `cram_top` and `cram_alloc_b0`;
-  its B0 top run, own checks and hand-off sets were running when this
-  was written (`runs/release_1_0.rst`);
 - `lock` is N/A in the release runs, since the clean clone has no locked
   copy beside it; `signoff lock` in the working repository at the same
   commit passes;
