@@ -61,6 +61,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
+      "+test=ring_release",
       "+test=refill"
     ]
   },

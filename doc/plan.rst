@@ -197,7 +197,8 @@ snapshot and toggles the request again. The snapshot is stable while it is
 loaded, so its bits cross without synchronizers. The request synchronizer
 and the acknowledge take no core reset, so a core reset can never change the
 snapshot under a load. The ring side also synchronizes ``rst_n``, and while it
-sees the core in reset it holds the copy at zero with ``CORE_RESET`` set.
+sees the core in reset it holds the copy at zero with ``CORE_RESET`` set,
+during a ring reset as well.
 
 ======================================== =================== ========================================
 crossing                                 direction           method

@@ -134,16 +134,19 @@ module cram_ring_node (
   reg         core_reset_shown;
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || !core_running)
       status_shadow <= 103'b0;
-      core_reset_shown <= 1'b0;
-    end else if (!core_running) begin
-      status_shadow <= 103'b0;
-      core_reset_shown <= 1'b1;
-    end else if (shadow_load) begin
+    else if (shadow_load)
       status_shadow <= status_snapshot;
+  end
+
+  // CORE_RESET follows the synchronized core reset through a ring reset as well, so that a read
+  // taken on the edge that releases ring_rst_n shows it
+  always @(posedge ring_clk) begin
+    if (!core_running)
+      core_reset_shown <= 1'b1;
+    else if (!ring_rst_n || shadow_load)
       core_reset_shown <= 1'b0;
-    end
   end
 
   wire [31:0] shadow_warps = status_shadow[31:0];

@@ -1646,6 +1646,68 @@ module cram_tb;
     expect_status(4, model.counter_now[2], "UPDATES after ring reset");
   endtask
 
+  // STATUS read taken on the edge that releases ring_rst_n, with the core out of reset and in reset
+
+  // a ring reset of 8 ring edges, released together with a STATUS read and a second one a ring
+  // cycle behind it; both replies carry expected in the bits of mask, and the first is taken on the
+  // release edge (the ring monitor checks the other bits against the model as for every read)
+  task automatic ring_release_read(bit [31:0] expected, bit [31:0] mask, string what);
+    int first_read;
+    int second_read;
+    ring_traffic = 0;
+    wait_ring_idle();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    ring_cycles(8);
+    first_read = ring_post(0, 1, 0);
+    second_read = ring_post(0, 1, 0);
+    ring_release = 1;
+    wait_ring_idle();
+    check(ring_arrival.exists(first_read) && ring_arrival[first_read] == ring_rise_time,
+          $sformatf("%s: STATUS read on the edge that releases ring_rst_n not taken on that edge", what));
+    check(ring_reply.exists(first_read) && (ring_reply[first_read] & mask) == expected,
+          $sformatf("%s: STATUS read on the release edge reads %h, expected %h", what,
+                    ring_reply.exists(first_read) ? ring_reply[first_read] : 32'hdead_beef, expected));
+    check(ring_reply.exists(second_read) && (ring_reply[second_read] & mask) == expected,
+          $sformatf("%s: STATUS read a ring cycle after the release reads %h, expected %h", what,
+                    ring_reply.exists(second_read) ? ring_reply[second_read] : 32'hdead_beef, expected));
+  endtask
+
+  task automatic run_ring_release();
+    bit [8:0] pool [$];
+    bit [31:0] value;
+
+    pick_lines(pool, 8, 0);
+    pick_lines(pool, 8, 1);
+    fill(pool);
+    random_traffic(pool, 20, 30);
+    wait_updates();
+    wait_requests();
+
+    // core out of reset: CORE_RESET clear, and the ring-side copy zero until its first refresh
+    ring_release_read(32'h0000_0000, 32'h0000_8000, "rst_n high");
+
+    // core in reset from 6 ring cycles before the ring reset to the end of the case
+    @(negedge clk);
+    rst_n = 0;
+    request_flush = 1;
+    update_flush = 1;
+    core_cycles(60);
+    ring_release_read(32'h0000_8000, 32'hffff_ffff, "rst_n low");
+    ring_read(1, value);
+    check(value == 32'h0000_8000, $sformatf("STATUS %h later in the core reset, expected 00008000", value));
+
+    @(negedge clk);
+    rst_n = 1;
+    core_cycles(4);
+    random_traffic(pool, 20, 30);
+    wait_updates();
+    wait_requests();
+    ring_cycles(20);
+    ring_read(1, value);
+    check(value[15] == 0, "CORE_RESET still set after the core reset");
+  endtask
+
   // counters across their top bits
 
   event counter_preload;
@@ -1875,6 +1937,7 @@ module cram_tb;
       "counter_carry": run_counter_carry();
       "ring_reset": run_ring_reset();
       "ring": run_ring();
+      "ring_release": run_ring_release();
       "refill": run_refill();
       default: model.fail($sformatf("unknown test '%s'", test_name));
     endcase

@@ -24,7 +24,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 status=0
 for plusargs in "+test=workload" "+test=random +seed=1" "+test=random +seed=2" "+test=ordering" \
                 "+test=replay" "+test=stream" "+test=hold" "+test=core_reset" "+test=ring_reset" \
-                "+test=ring" "+test=refill"; do
+                "+test=ring" "+test=ring_release" "+test=refill"; do
   start=$(date +%s%N)
   "$build/cram_tb" $plusargs +period_ns=1.0 > "$build/run.log" 2>&1 || true
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))

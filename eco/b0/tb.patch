@@ -124,7 +124,7 @@
  
      stalled_cycles = 0;
      updates_before = model.update_line.size();
-@@ -1789,6 +1850,138 @@
+@@ -1916,6 +1977,138 @@
      expect_status(2, model.counter_now[0], "WARPS at the end");
    endtask
  
@@ -263,9 +263,9 @@
    // main
  
    initial begin : main
-@@ -1810,6 +2003,7 @@
-       "ring_reset": run_ring_reset();
+@@ -1939,6 +2132,7 @@
        "ring": run_ring();
+       "ring_release": run_ring_release();
        "refill": run_refill();
 +      "b0": run_b0();
        default: model.fail($sformatf("unknown test '%s'", test_name));
@@ -273,12 +273,12 @@
  
 --- a/tb/run.sh
 +++ b/tb/run.sh
-@@ -15,7 +15,7 @@
+@@ -24,7 +24,7 @@
  status=0
  for plusargs in "+test=workload" "+test=random +seed=1" "+test=random +seed=2" "+test=ordering" \
                  "+test=replay" "+test=stream" "+test=hold" "+test=core_reset" "+test=ring_reset" \
--                "+test=ring" "+test=refill"; do
-+                "+test=ring" "+test=refill" "+test=b0"; do
+-                "+test=ring" "+test=ring_release" "+test=refill"; do
++                "+test=ring" "+test=ring_release" "+test=refill" "+test=b0"; do
    start=$(date +%s%N)
    "$build/cram_tb" $plusargs +period_ns=1.0 > "$build/run.log" 2>&1 || true
    milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
