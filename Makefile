@@ -66,8 +66,10 @@ model:
 
 # every level placed, partitions first
 place:
-	$(FLOW) LEVEL=cram_replica place abstract
-	$(FLOW) LEVEL=cram_alloc place abstract
+	$(FLOW) LEVEL=cram_replica place
+	$(FLOW) LEVEL=cram_replica abstract
+	$(FLOW) LEVEL=cram_alloc place
+	$(FLOW) LEVEL=cram_alloc abstract
 	$(FLOW) LEVEL=cram_top place
 
 # every level to GDS: the two partitions side by side, each through its
@@ -80,8 +82,11 @@ route: route-partitions
 route-partitions:
 	$(MAKE) --no-print-directory -j 2 route-cram_replica route-cram_alloc
 
+# the views in a make of their own after the ECO stage: under -j, goals
+# of one make run side by side, and the views would read no database
 route-cram_replica route-cram_alloc: route-%:
-	$(FLOW) LEVEL=$* eco abstract
+	$(FLOW) LEVEL=$* eco
+	$(FLOW) LEVEL=$* abstract
 
 # hand-off sets of both revisions for integration (scripts/handoff.sh):
 # each level's routed database, GDS, netlist, parasitics and constraints,
