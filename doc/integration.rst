@@ -187,8 +187,9 @@ B0 changes the allocator only, and only in M1 and above. All front-end
 layers, every cell's position and size, the clock tree, the footprint and
 the pins are those of A0, so the LEF does not change, and the per-layer XOR
 against A0 shows no difference below M1. B0 changes the update priority
-(Change 1) and sets ``STATUS`` bit 4 when a request needs a fifth pass
-(Change 2). Neither changes the ring protocol or any port. The B0 Liberty,
+(Change 1) and sets ``STATUS`` bit 4 when a request's fourth pass leaves
+lanes for a fifth (Change 2; the interface specification gives its timing).
+Neither changes the ring protocol or any port. The B0 Liberty,
 netlist and SPEF replace those of A0, and B0 is signed off again against the
 same targets.
 

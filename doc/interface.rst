@@ -154,7 +154,9 @@ Updates
 -------
 
 An update is taken on an edge where ``upd_valid`` and ``upd_ready`` are both
-high, and enters a four-entry update queue. ``upd_ready`` is high while the
+high, and enters a four-entry update queue. ``upd_valid`` may be raised in any
+cycle, and the update may be withdrawn or changed while ``upd_ready`` is low.
+``upd_ready`` is high while the
 queue has a free entry or its head leaves on the coming edge, and depends on
 internal registers only.
 
@@ -184,26 +186,29 @@ no pass while an older update is still queued. Hence:
 Cases where transfers meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================================== ================================================================================
-case                                        outcome
-=========================================== ================================================================================
-update and request taken on the same edge   the request sees the update
-update older than a request, same line      the request sees it
-update younger than a request, same line    free: the request may see either version
-two updates to one line                     written in the order taken; a later read sees the younger
-two lanes on one word or one line           both get the word; the line takes one slot
-lanes on more than four lines of one parity the lowest four leaders' lines go first; the rest replay on later passes
-update issued during a pass                 the pass serves the other parity only; the rest replay
-empty lane mask                             one beat, ``ret_mask`` zero, ``ret_data`` zero
-steady stream of updates of one parity      lines of that parity get no grant while the stream lasts; see below
-two requests queued                         passes alternate; neither gets two passes in a row while the other waits for one
-update queue full                           ``upd_ready`` low until the cycle in which the head leaves
-update hold set                             no update is issued; requests with older updates wait; upd queue fills to four
-=========================================== ================================================================================
+=================================================== =================================================================================================
+case                                                outcome
+=================================================== =================================================================================================
+update and request taken on the same edge           the request sees the update
+update older than a request, same line              the request sees it
+update younger than a request, same line            free: the request may see either version
+two updates to one line                             written in the order taken; a later read sees the younger
+two lanes on one word or one line                   both get the word; the line takes one slot
+lanes on more than four lines of one parity         the lowest four leaders' lines go first; the rest replay on later passes
+update issued during a pass                         the pass serves the other parity only; the rest replay
+empty lane mask                                     one beat, ``ret_mask`` zero, ``ret_data`` zero
+steady stream of updates, one parity or alternating lines of the parity that meets a request's stage 2 get no grant while the stream lasts; see below
+two requests queued                                 passes alternate; neither gets two passes in a row while the other waits for one
+update queue full                                   ``upd_ready`` low until the cycle in which the head leaves
+update hold set                                     no update is issued; requests with older updates wait; upd queue fills to four
+=================================================== =================================================================================================
 
-A stream of updates of one parity, one taken in every cycle, issues an update
-in every cycle. Lines of that parity then get no grant until the stream
-pauses, and a request that has lanes on them completes only afterwards. This
+A stream of one update per cycle, of one parity or of alternating parity,
+issues an update in every cycle, and leaves a request's lines of the parity
+that meets its stage 2 without a grant until the stream pauses. A lone
+request's stage 2 comes every other cycle and so always meets the same
+parity, and with two requests queued each one meets one parity. A request
+that has lanes on those lines completes only after the stream pauses. This
 holds in both revisions (see Revision B0).
 
 Resets
@@ -222,7 +227,8 @@ working. Both resets must be held low for at least 8 cycles of their own clock.
   samples it low, and ``ret_data`` from the third.
 * The buffer keeps its contents. An update that was taken but not yet written
   is either written in full or not at all; which of these happens is free.
-* Warp, pass and update counters and sticky status bits are cleared.
+* Warp, pass and update counters and sticky status bits are cleared, and
+  edges that sample ``rst_n`` low record no event.
 * The control register is not affected, and its effects hold through the
   reset: an update taken in the first cycle after reset is held if
   ``UPDATE_HOLD`` is set.
@@ -304,7 +310,7 @@ address register    type contents
                          bit 1 ``UPDATE_HOLD``: no update is issued
                          bit 2 ``STATUS_CLEAR``: counters and sticky bits held at zero
                          other bits read 0 and ignore writes
-0x01    ``STATUS``  ro   bit 0 ``REPLAY_SEEN``: a pass left lanes for a later pass
+0x01    ``STATUS``  ro   bit 0 ``REPLAY_SEEN``: a pass, or a stage 2 that an update left without a pass, left lanes for a later pass
                          bit 1 ``UPDATE_STALL_SEEN``: ``upd_valid`` high with ``upd_ready`` low
                          bit 2 ``REQUEST_STALL_SEEN``: ``req_valid`` high with ``req_ready`` low
                          bits 7:4 ``SPARE``: spare event inputs, 0 in A0
@@ -371,7 +377,9 @@ head update waits one cycle. Otherwise it issues as in A0. Under a stream of
 one update per cycle of one parity, the queue stays at three lines, updates
 keep priority, and reads of that parity still wait until the stream pauses.
 
-Change 2. ``STATUS`` bit 4 is set when a request needs a fifth pass.
+Change 2. ``STATUS`` bit 4 is set when a request's fourth pass leaves lanes for
+a fifth, at most 3 core cycles after the edge that registers that pass's beat.
+A later pass of the same request may set it again.
 
 Partition ports
 ---------------
@@ -398,7 +406,7 @@ port                                 dir width function
 ``beat_tag``                         out 6     tag
 ``stat_warp``                        out 1     a request was taken (pulse)
 ``stat_update``                      out 1     an update was taken (pulse)
-``stat_replay``                      out 1     a pass left lanes for a later pass (pulse)
+``stat_replay``                      out 1     a pass, or a stage 2 that an update left without a pass, left lanes for a later pass (pulse)
 ``stat_request_stall``               out 1     ``req_valid`` high with ``req_ready`` low (pulse)
 ``stat_update_stall``                out 1     ``upd_valid`` high with ``upd_ready`` low (pulse)
 ``ctl_update_hold``                  in  1     ``UPDATE_HOLD``, synchronized
