@@ -9,11 +9,11 @@ three levels: the top `cram_top`, the allocator partition `cram_alloc` and
 the replica partition `cram_replica` (four instances). It is built for ASAP7
 at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![cram_top routed](runs/img/cram_top_final_v1.0.png)
+![cram_top routed](runs/img/cram_top_final_v1.1.png)
 
 The picture is the top's final database after its ECO and fix stages,
-from the clean checkout built for release 1.0 (commit f98c82e,
-`runs/release_1_0.rst`): the four replicas around the
+from the build of release 1.1 (`make release` at commit 089cf06,
+`runs/release_1_1.rst`): the four replicas around the
 spine, the allocator at the north-west, the lane merge in the spine in
 columns at its bits' heights, the return register in its fence in the
 return region, and the ring node at the spine's foot.
@@ -21,19 +21,15 @@ return region, and the ring node at the spine's foot.
 ## Targets and results
 
 Each row names the run that made its figure, and `runs/runs.rst` gives
-each run's commit. For release 1.0 a clean checkout was built by make
-(`make release` at f98c82e, the partitions by the same flow targets at
-a96b129, `runs/release_1_0.rst`): every level's final netlist, SPEF and
-DEF equal those of the earlier build (partitions at the flow of c613967
-with the abstracts of 6e53265, the top with the flow of 99401e9, whose
-ECO and fix stages had run as a probe), and `cram_replica`, `cram_alloc`
-and `cram_top` end in SIGNOFF PASS with the release bars
-(`signoff run --release`); the top's run was made again after its
-partitions' runs, as the Makefile now orders it (e60d42f). In the same
-clone, B0's layout (with its new reroute step), `cram_alloc_b0` and
-`cram_top_b0` end in SIGNOFF PASS with the release bars, and `make
-flat`, `make flat-b0` and the own checks pass. Figures marked "f96d9a7"
-or "f042992" come from earlier builds. Function figures come from
+each run's commit. Release 1.1 carries one RTL change, in the ring node
+(`CORE_RESET` on the edge that releases a ring reset, 793ebe1). For it
+every level was built by make from the committed files (the partitions
+by `make route-partitions` at 0f5576f, then `make release` at 089cf06,
+`runs/release_1_1.rst`), and `cram_replica`, `cram_alloc` and
+`cram_top` end in SIGNOFF PASS with the release bars (`signoff run
+--release`). The partitions did not change: their figures and pictures
+equal those of release 1.0 (`runs/release_1_0.rst`). Figures marked
+"1.0", "f96d9a7" or "f042992" come from earlier builds. Function figures come from
 the whole sign-off runs, which run the bench at the top with each partition
 in place. Every figure that rests on the SRAM's typical-only view is an
 estimate.
@@ -43,31 +39,32 @@ estimate.
 | return bandwidth, workload | at least 128 B/cycle | 128 B/cycle (A0 and B0) | `signoff run signoff/cram_replica.toml`, bench; `runs/b0_layout.rst`, run 4 |
 | first-beat latency | at most 10 cycles | 6 cycles (A0 and B0); 13 and 16 cycles with a warp queue of 3 and 4, so the depth stays 2 | same; `runs/warp_queue_depth.rst` |
 | RTL line and branch coverage | 90% | 100% / 100% (A0); B0 allocator 158/158 lines, 33/33 branches | same, coverage; `make b0-function` |
-| mutants caught | 85% all, 70% control | top, release run: 100% (30 of 30), control 95% (19 of 20, one survivor listed below); B0 allocator 30/30, 20/20 control | `runs/release_1_0.rst`, mutants; `make b0-function` |
+| mutants caught | 85% all, 70% control | top, release run: 100% (30 of 30), control 95% (19 of 20, one survivor listed below); B0 allocator 30/30, 20/20 control | `runs/release_1_1.rst`, mutants; `make b0-function` |
 | size | about 109,000 cells (estimate) | about 93,200 (replica 12,833 x 4 placed, allocator 28,981, top 12,582 in the first pass) | `doc/plan.rst`, Cell counts; sign-off figures |
-| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | release run of f98c82e (`runs/release_1_0.rst`); figures as at c613967 |
-| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 27 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | release run of f98c82e (`runs/release_1_0.rst`); figures as at c613967 |
+| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | release run of 089cf06 (`runs/release_1_1.rst`) |
+| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | release run of 089cf06 (`runs/release_1_1.rst`) |
 | cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks (release bars): setup +0.8 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; the router's own report 0 after the reroute step (21 before it); GDS XOR: no front-end difference | release run of f98c82e (`runs/release_1_0.rst`); `runs/b0_layout.rst`, run 9 |
-| cram_top, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +6.1 ps at SS (`req_index[138]` into `u_alloc`), output setup +33.0 ps, hold +9.0 ps at FF, port-register skew 49.5 ps, clock skew 72.9 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean | release run of f98c82e (`runs/release_1_0.rst`); same figures as the flow of 99401e9 |
+| cram_top, whole sign-off | SIGNOFF PASS | PASS, 30 checks: setup +8.3 ps at SS (`req_index[138]` into `u_alloc`), output setup +28.5 ps, hold +20.0 ps at FF, port-register skew 45.7 ps, clock skew 65.1 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean, 74.7 mW | release run of 089cf06 (`runs/release_1_1.rst`) |
 | cram_top B0, whole sign-off | SIGNOFF PASS | PASS, 29 checks (release bars) on A0's top with the B0 allocator: setup +6.1 ps, hold +9.0 ps; no `[frozen]` table (the top's database is A0's, which sign-off refuses to compare with itself); GDS XOR of the B0 top against A0's: no front-end difference, M1 to M6 differ | release run of f98c82e (`runs/release_1_0.rst`) |
-| cram_top global route | no overflow | 0 after 9 iterations on the abstracts with open margins (16 before, at c613967) | `runs/cram_top_route.rst`, and the same in the release build; its routing-density map `runs/img/cram_top_congestion_v1.0.png` |
-| routing violations, DRC, LVS | clean | every level clean in its sign-off; top: route stage 22, ECO round 20, its route in a session of its own 4, fix stage 0; B0 allocator: ECO 21, its route in a session of its own 0 | route records; `runs/release_1_0.rst` |
+| cram_top global route | no overflow | 0 after 6 extra iterations (9 in 1.0) | build of 1.1 (`runs/release_1_1.rst`); its routing-density map `runs/img/cram_top_congestion_v1.1.png` |
+| routing violations, DRC, LVS | clean | every level clean in its sign-off; top: route stage 18, ECO round 1 10 and its route in a session of its own 8, round 2 5 and 5, fix stage 0; B0 allocator: ECO 21, its route in a session of its own 0 (1.0) | `runs/release_1_1.rst`; `runs/release_1_0.rst` |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
 | SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2% (first pass, placed); top 0.4% of 12,365 cells (99401e9, final database) | `scripts/targets.sh` |
 | SRAM power at full read rate | at most 3.5 mW each | 3.19 and 3.27 mW (estimate; release build) | `scripts/targets.sh cram_replica` |
-| static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (13.0 mV; release run of f98c82e) | sign-off ir; map `runs/img/cram_top_ir_v1.0.png` (release run) |
+| static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (13.0 mV; release run of 089cf06) | sign-off ir; map `runs/img/cram_top_ir_v1.1.png` (release run) |
 | spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.01% and 2.10% (final databases, reach 12.85 and 7.44 um); top of the release build (final database): 93 clusters, 4.79%, reach 13.93 um, no spare input off its tie, every spare flip-flop on a local leaf (check passes) | placement logs, `scripts/targets.sh cram_top` |
 | clock insertion and skew, flat | at most 595 ps, 100 ps | 564.5 ps, skew 78.0 ps at SS, 62.0 ps at FF (pass), A0 and B0 | `make flat`, `make flat-b0` on the release build |
 | flat setup and hold, both modes | no negative slack | release build: setup +0.9 ps at SS in func (`ret_data[985]`, -2.8 ps at cdcb8bb before the 25 ps ECO margin), hold +4.2 ps at FF; both modes at both corners pass. B0 (`make flat-b0`): setup +1.0 ps at SS, hold +3.4 ps at FF, all pass | `make flat`, `make flat-b0`; `runs/release_1_0.rst` |
 | scan | every flip-flop on a chain of at most 200, shift through every chain | routed netlists of the release build's top and partitions: 74 chains, 11,412 flip-flops (369 spares), all shift | `make scan-shift`; `runs/release_1_0.rst` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the block in both revisions, A0 and its metal-only
-respin B0, as built by make from a clean checkout of commit f98c82e and
-signed off there with the release bars (`runs/release_1_0.rst`); the
-tag `v1.0` is on the commit that records it, which changes records and
-documents only. It contains:
+Release 1.1 is the block in both revisions, A0 and its metal-only
+respin B0, with the ring node's `CORE_RESET` shown on the edge that
+releases a ring reset (793ebe1; `+test=ring_release` fails on 1.0 and
+passes on 1.1). Every level was built by make from the committed files
+and signed off with the release bars (`runs/release_1_1.rst`). It
+contains:
 
 - the RTL of every level (`rtl/`) and B0's changes as patches on it
   (`eco/b0`), the bench, the models and the constraints of both modes;
@@ -75,16 +72,14 @@ documents only. It contains:
   and revision to GDS and its views: `make release` rebuilds the
   databases, runs every sign-off and the own checks, and writes the
   hand-off sets listed under Hand-off;
-- SIGNOFF PASS with `signoff run --release` for `cram_replica` (28
-  checks), `cram_alloc` (27), `cram_top` (29), `cram_alloc_b0` (28) and
-  `cram_top_b0` (29), the figures in the table above;
-- flat timing of the die in A0 and B0, scan shift, targets, spares, the
-  four-state run, the constant-select proof, and B0's GDS XOR against
-  A0 (no front-end layer differs), all passing;
+- SIGNOFF PASS with `signoff run --release` for `cram_replica` (29
+  checks), `cram_alloc` (28) and `cram_top` (30), the figures in the
+  table above; B0's runs, flat timing, the own checks and the hand-off
+  sets of this build are listed under What is open until they end;
 - `doc/integration.rst` for the chip team.
 
-What is open in 1.0 is listed below, each item with its figure and
-cause.
+Release 1.0 (tag `v1.0`, `runs/release_1_0.rst`) is the same block
+without the ring node's change.
 
 ## What is closed and what is open
 
@@ -97,27 +92,28 @@ run, the constraints of every level and mode, the proof that the allocator
 never asserts the lane selects that the top ties low
 (`scripts/prove_constant_selects.sh`), the warp-queue depth decision,
 revision B0's RTL, bench and function sign-off as patches on a copy of the
-sources (`eco/b0`), and every level's whole sign-off: `cram_replica`,
-`cram_alloc`, `cram_alloc_b0`, `cram_top` and `cram_top_b0` end in SIGNOFF PASS in whole
-runs (both modes, SS, TT and FF) on the rebuild from the committed files,
-with their figures recorded in `runs/signoff.csv`. Flat timing of the die
-(`make flat`, `make flat-b0`) and the own checks (scan shift, targets,
-spares) pass on the final databases. Release 1.0: a clean checkout built
-by make, every level of A0 and B0 in SIGNOFF PASS with the release bars,
-and the hand-off sets of both revisions (`runs/release_1_0.rst`); a
-second `make release` on the tagged commit ran from start to end with
-exit 0, every release run passing.
+sources (`eco/b0`), and the A0 levels' whole sign-off on the build of
+1.1: `cram_replica`, `cram_alloc` and `cram_top` end in SIGNOFF PASS with
+the release bars (both modes, SS, TT and FF; `runs/release_1_1.rst`),
+their figures within 2% of those recorded in `runs/signoff.csv` (which
+holds 1.0's). Release 1.0: a clean checkout built by make, every level
+of A0 and B0 in SIGNOFF PASS with the release bars, flat timing, the own
+checks and the hand-off sets of both revisions (`runs/release_1_0.rst`).
 
 RTL freeze is declared at commit 220ecda. Since then `rtl/cram_top.v` ties
 the replicas' selects of lanes below their index low, which the sign-off
-constrained and crossings checks called for; B0 changes no file of `rtl/`.
+constrained and crossings checks called for, and `rtl/cram_ring_node.v`
+keeps `CORE_RESET` set through a ring reset while the core is in reset
+(793ebe1); B0 changes no file of `rtl/`.
 
 Open (`signoff/pending` is empty: no sign-off check fails), with figures
 and causes in the run records:
 
-- `lock` is N/A in the release runs, since the clean clone has no locked
-  copy beside it; `signoff lock` in the working repository at the same
-  commit passes;
+- on the build of 1.1, still running when this was written: B0's layout
+  and views, `cram_alloc_b0` and `cram_top_b0` with the release bars,
+  `make flat`, `make flat-b0`, the own checks, the hand-off sets of both
+  revisions and B0's GDS XOR against the mended A0; until they end, the
+  B0, flat, scan, spare and hand-off figures above are those of 1.0;
 - the B0 allocator's ECO session ends its route at 21 router violations,
   where a new session reads 4 on the same wires; the reroute step takes
   them to 0, and why the two sessions differ was not separated (as at the
@@ -157,8 +153,9 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It passed on a clean checkout of commit fa4211a with an empty HOME (19
-checks passed, none failed), as it did on f98c82e, a1131ff, cf0c45f,
+It passed on a clean checkout of commit 0f5576f with an empty HOME (19
+checks passed, none failed), the first with `+test=ring_release`, as it
+did on fa4211a, f98c82e, a1131ff, cf0c45f,
 cdcb8bb, 6e53265, 09596d5, c613967, f816622, adc7130, ee19d11, f48043b,
 cc18511, 413360b, 6d5add8 and a3dc06d. Later commits change the README,
 records and documents only.
