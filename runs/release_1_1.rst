@@ -92,8 +92,9 @@ of release 1.0, and the pictures of their final databases
 
 The top, with the mended ring node: global route 0 overflow after 6
 extra iterations (1,219,605 of 4,897,544 resources used), detailed route
-18 violations (22 in 1.0). The ECO stage ran two rounds this time
-(3,125 s and one round in 1.0)::
+18 violations (22 in 1.0). The ECO stage ran two rounds this time, in
+5,601 s (one round in 1.0, 3,125 s): round 1's extracted result still
+had 4 slew misses, which round 2 repaired::
 
   [INFO FLW-0990] ECO reroute: router violations 10 before, 8 after.
   [INFO FLW-0975] ECO round 2: setup 3.0 ps, hold 16.2 ps, 4 slew and 0 capacitance misses on extracted parasitics.
