@@ -87,4 +87,8 @@ release_1_0        top       sign-off  f98c82e    +6.1      0            +9.0   
 release_1_0        top       flat      f98c82e    +0.9      0            +4.2         --           --      skew 78.0 ps SS, FLAT PASS
 release_1_0        alloc B0  sign-off  f98c82e    +0.8      0            +9.9         --           0       reroute 21 to 0, PASS
 release_1_0        top       flat B0   f98c82e    +1.0      0            +3.4         --           --      make flat-b0, FLAT PASS
+release_1_1        replica   sign-off  089cf06    +37.1     0            +5.4         0            0       1,678.9, as 1.0, PASS
+release_1_1        alloc     sign-off  089cf06    +0.9      0            +10.0        0            0       4,118.7, as 1.0, PASS
+release_1_1        top       route     089cf06    --        --           --           0            18 rt   ECO 10, 8; round 2 5, 5; fix 0
+release_1_1        top       sign-off  089cf06    +8.3      0            +20.0        0            0       1,566.5, ring node mend, PASS
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================
