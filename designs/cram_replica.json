@@ -50,7 +50,6 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=ring_release",
       "+test=refill"
     ]
   },

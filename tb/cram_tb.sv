@@ -1644,6 +1644,9 @@ module cram_tb;
     expect_status(2, model.counter_now[0], "WARPS after ring reset");
     expect_status(3, model.counter_now[1], "PASSES after ring reset");
     expect_status(4, model.counter_now[2], "UPDATES after ring reset");
+
+    // ring resets released together with STATUS reads, with the core out of reset and in reset
+    case_release_reads(pool);
   endtask
 
   // STATUS read taken on the edge that releases ring_rst_n, with the core out of reset and in reset
@@ -1673,16 +1676,9 @@ module cram_tb;
                     ring_reply.exists(second_read) ? ring_reply[second_read] : 32'hdead_beef, expected));
   endtask
 
-  task automatic run_ring_release();
-    bit [8:0] pool [$];
+  // the case of +test=ring_release, also run at the end of +test=ring_reset
+  task automatic case_release_reads(bit [8:0] pool [$]);
     bit [31:0] value;
-
-    pick_lines(pool, 8, 0);
-    pick_lines(pool, 8, 1);
-    fill(pool);
-    random_traffic(pool, 20, 30);
-    wait_updates();
-    wait_requests();
 
     // core out of reset: CORE_RESET clear, and the ring-side copy zero until its first refresh
     ring_release_read(32'h0000_0000, 32'h0000_8000, "rst_n high");
@@ -1706,6 +1702,18 @@ module cram_tb;
     ring_cycles(20);
     ring_read(1, value);
     check(value[15] == 0, "CORE_RESET still set after the core reset");
+  endtask
+
+  task automatic run_ring_release();
+    bit [8:0] pool [$];
+
+    pick_lines(pool, 8, 0);
+    pick_lines(pool, 8, 1);
+    fill(pool);
+    random_traffic(pool, 20, 30);
+    wait_updates();
+    wait_requests();
+    case_release_reads(pool);
   endtask
 
   // counters across their top bits
