@@ -157,3 +157,63 @@ runs/img/cram_top_ir_v1.1.png``)::
 
 .. image:: img/cram_top_ir_v1.1.png
    :width: 500
+
+Own checks and flat timing
+--------------------------
+
+``make release`` ran the own checks beside B0's sign-offs (``make
+own-checks`` and ``make flat-b0``), all passing:
+
+  scan shift: cram_replica 1,602 flip-flops on 10 chains, cram_alloc 3,471 on 24, cram_top with its partitions 11,412 on 74 (369 spares); SCAN PASS each
+  targets cram_replica: PASS   start 48.0%, SLVT 0.3%, spares 2.01% (reach 12.85 um), SRAM 3.19 and 3.27 mW at full read rate (estimate)
+  targets cram_alloc: PASS     start 51.8%, SLVT 0.2%, spares 2.10% (reach 7.44 um)
+  targets cram_top: PASS       SLVT 0.6% of 12,532 cells, spares 93 clusters, 4.76%, reach 13.67 um, 0 flip-flops off a local leaf
+  FOUR-STATE PASS: no control output unknown in 100 cycles after reset
+  PASS  constant selects: gnt_sel[65:64]=2'b00 gnt_sel[131:128]=4'b0000 gnt_sel[197:192]=6'b000000
+
+Flat timing (``scripts/flat_timing.sh``, each corner and mode in a
+session of its own), FLAT PASS in all eight runs:
+
+=========== ============ =========== ============ ===========
+run         setup WNS    hold WNS    insertion    clk skew
+=========== ============ =========== ============ ===========
+A0 SS func  +0.9 ps      +19.9 ps    567.5 ps     71.2 ps
+A0 FF func  +142.3 ps    +5.3 ps     374.2 ps     58.3 ps
+A0 SS shift +4,655.9 ps  +19.9 ps    567.5 ps     71.2 ps
+A0 FF shift +4,765.3 ps  +5.3 ps     374.2 ps     58.3 ps
+B0 SS func  +1.0 ps      +19.9 ps    567.5 ps     71.2 ps
+B0 FF func  +142.4 ps    +5.3 ps     374.2 ps     58.3 ps
+B0 SS shift +4,655.9 ps  +19.9 ps    567.5 ps     71.2 ps
+B0 FF shift +4,765.3 ps  +5.3 ps     374.2 ps     58.3 ps
+=========== ============ =========== ============ ===========
+
+B0's layout and the bench's run count
+-------------------------------------
+
+``b0-build`` ran beside the A0 sign-offs: B0's metal-only patch on the
+allocator (unchanged from 1.0), its reroute step in a session of its
+own, its views (the LEF equal to A0's) and the top streamed with it::
+
+  [INFO FLW-0990] ECO reroute: router violations 21 before, 0 after.
+
+The GDS XOR of the B0 top against the mended A0 top (``$PYTHON_EXE
+scripts/gds_xor.py`` on the two ``6_final.gds``)::
+
+  layers differing outside the front end: M1 drawing (19/0), M2 drawing (20/0), V1 drawing (21/0), V2 drawing (25/0), M3 drawing (30/0), V3 drawing (35/0), M4 drawing (40/0), V4 drawing (45/0), M5 drawing (50/0), V5 drawing (55/0), M6 drawing (60/0)
+  gds_xor: PASS no front-end layer differs (44 layers compared in 141 s)
+
+The release sign-off of ``cram_alloc_b0`` then failed on its bench list
+alone::
+
+  FAIL  design       13 of 14 items passed, 77 s
+          fail bench/runs: 13 runs (at most 12)
+  SIGNOFF FAIL cram_alloc_b0 (not signed off): 28 passed; failed: design; not applicable: macros, antenna, rebuilt, levels, faults
+
+``+test=ring_release`` had been added to every design file beside B0's
+``+test=b0``. The case now also ends ``+test=ring_reset``, which fails on
+the ring node of 1.0 with the same two messages as ``+test=ring_release``,
+and the design files list ``ring_reset`` only (35305b6): 11 runs in A0,
+12 in B0. ``make release`` stopped there (the B0 top's run waits on the
+allocator's), so every level's release sign-off was run again at
+35305b6 on the same databases, followed by the top's views and both
+hand-off sets (the tail of ``make release``).
