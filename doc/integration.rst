@@ -23,7 +23,7 @@ metal-only respin for the next stepping (see Spare cells and Revision B0).
 ``make handoff`` builds the views of each revision from its routed database
 under ``build/handoff/a0/`` and ``build/handoff/b0/``, and ``make release``
 builds them after the release sign-off of every level. The sets of
-release 1.0 were built so from a clean checkout (``runs/release_1_0.rst``).
+release 1.1 were built so (``runs/release_1_1.rst``).
 
 =========== ========================================================================
 view        contents
@@ -196,21 +196,19 @@ same targets.
 Figures at hand-off
 -------------------
 
-The figures come from the build of release 1.0 (``runs/release_1_0.rst``):
-a clean checkout built by make at f98c82e, whose every level's netlist,
-SPEF and DEF equal those of the earlier build (the partitions at
-6e53265, the top with the flow of 99401e9), each read by its whole
-sign-off with the release bars, and the die by flat timing, which passes
-at both corners in both modes in A0 and in B0.
+The figures come from the build of release 1.1 (``runs/release_1_1.rst``):
+every level built by make from the committed files, each read by its
+whole sign-off with the release bars, and the die by flat timing, which
+passes at both corners in both modes in A0 and in B0.
 
 ================================ ================= ===================
 figure                           target            measured
 ================================ ================= ===================
-clock insertion delay            at most 595 ps    564.5 ps at SS,
-                                                   379.4 ps at FF, flat
-clock skew over the partitions   at most 100 ps    78.0 ps at SS,
-                                                   62.0 ps at FF, flat
-port-register skew               at most 50 ps     49.5 ps at SS, top
+clock insertion delay            at most 595 ps    567.5 ps at SS,
+                                                   374.2 ps at FF, flat
+clock skew over the partitions   at most 100 ps    71.2 ps at SS,
+                                                   58.3 ps at FF, flat
+port-register skew               at most 50 ps     45.7 ps at SS, top
                                                    sign-off
 static drop per rail             at most 3%        top 1.86% (VSS),
                                                    0.81% (VDD);
