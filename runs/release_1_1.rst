@@ -217,3 +217,37 @@ and the design files list ``ring_reset`` only (35305b6): 11 runs in A0,
 allocator's), so every level's release sign-off was run again at
 35305b6 on the same databases, followed by the top's views and both
 hand-off sets (the tail of ``make release``).
+
+Release sign-offs at 35305b6
+----------------------------
+
+``make b0-src``, then ``make -k -j 4 SIGNOFF_FLAGS=--release
+signoff-cram_top signoff-cram_top_b0`` (which runs the partitions' and
+B0 allocator's first), on the databases above, then ``make -f
+flow/flow.mk LEVEL=cram_top abstract`` and ``scripts/handoff.sh a0``
+and ``b0`` (exit 0, 01:02 to 01:47)::
+
+  SIGNOFF PASS cram_replica: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cram_alloc_b0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cram_alloc: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cram_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cram_top_b0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures equal those of the runs at 089cf06: ``cram_replica`` setup
++37.1 ps, hold +5.4 ps; ``cram_alloc`` setup +0.9 ps, hold +10.0 ps;
+``cram_top`` setup +8.3 ps, hold +20.0 ps, port-register skew 45.7 ps,
+clock skew 65.1 ps, IR 1.86%, 74.68 mW. ``cram_alloc_b0``: setup
++0.8 ps, hold +9.9 ps, 19.52 mW, ``frozen`` 0 changes in each of its 7
+items against this build's A0 allocator. ``cram_top_b0``: setup
++8.3 ps, hold +20.0 ps, IR 1.86%, 74.69 mW.
+
+The hand-off sets hold 29 (A0) and 30 (B0) files. B0's allocator XOR
+against A0 (``cram_alloc_xor.txt``)::
+
+  layers differing outside the front end: M1 drawing (19/0), M2 drawing (20/0), V1 drawing (21/0), V2 drawing (25/0), M3 drawing (30/0), V3 drawing (35/0), M4 drawing (40/0), V4 drawing (45/0), M5 drawing (50/0), V5 drawing (55/0), M6 drawing (60/0)
+  gds_xor: PASS no front-end layer differs (36 layers compared in 77 s)
+
+Not run in this build: a single ``make release`` from start to end on
+one commit (the flow and databases are those of 089cf06, the bench
+lists of 35305b6; no file that the layout reads changed between them),
+and a clone under an empty HOME (CI passed on a clean clone of 0f5576f).

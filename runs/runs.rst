@@ -91,4 +91,9 @@ release_1_1        replica   sign-off  089cf06    +37.1     0            +5.4   
 release_1_1        alloc     sign-off  089cf06    +0.9      0            +10.0        0            0       4,118.7, as 1.0, PASS
 release_1_1        top       route     089cf06    --        --           --           0            18 rt   ECO 10, 8; round 2 5, 5; fix 0
 release_1_1        top       sign-off  089cf06    +8.3      0            +20.0        0            0       1,566.5, ring node mend, PASS
+release_1_1        top       flat      089cf06    +0.9      0            +5.3         --           --      skew 71.2 ps SS, FLAT PASS
+release_1_1        top       flat B0   089cf06    +1.0      0            +5.3         --           --      make flat-b0, FLAT PASS
+release_1_1        alloc B0  sign-off  089cf06    --        --           --           --           --      13 bench runs, design FAIL
+release_1_1        alloc B0  sign-off  35305b6    +0.8      0            +9.9         --           0       reroute 21 to 0, PASS
+release_1_1        top       sign-off  35305b6    +8.3      0            +20.0        0            0       1,566.5, A0 and B0 PASS
 ================== ========= ========= ========== ========= ============ ============ ============ ======= ============================

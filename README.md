@@ -25,9 +25,11 @@ each run's commit. Release 1.1 carries one RTL change, in the ring node
 (`CORE_RESET` on the edge that releases a ring reset, 793ebe1). For it
 every level was built by make from the committed files (the partitions
 by `make route-partitions` at 0f5576f, then `make release` at 089cf06,
-`runs/release_1_1.rst`), and `cram_replica`, `cram_alloc` and
-`cram_top` end in SIGNOFF PASS with the release bars (`signoff run
---release`). The partitions did not change: their figures and pictures
+`runs/release_1_1.rst`). With the bench lists of 35305b6, on those
+databases, `cram_replica`, `cram_alloc`, `cram_top`, `cram_alloc_b0` and
+`cram_top_b0` end in SIGNOFF PASS with the release bars (`signoff run
+--release`), and flat timing, the own checks and the hand-off sets of
+both revisions pass. The partitions did not change: their figures and pictures
 equal those of release 1.0 (`runs/release_1_0.rst`). Figures marked
 "1.0", "f96d9a7" or "f042992" come from earlier builds. Function figures come from
 the whole sign-off runs, which run the bench at the top with each partition
@@ -41,21 +43,21 @@ estimate.
 | RTL line and branch coverage | 90% | 100% / 100% (A0); B0 allocator 158/158 lines, 33/33 branches | same, coverage; `make b0-function` |
 | mutants caught | 85% all, 70% control | top, release run: 100% (30 of 30), control 95% (19 of 20, one survivor listed below); B0 allocator 30/30, 20/20 control | `runs/release_1_1.rst`, mutants; `make b0-function` |
 | size | about 109,000 cells (estimate) | about 93,200 (replica 12,833 x 4 placed, allocator 28,981, top 12,582 in the first pass) | `doc/plan.rst`, Cell counts; sign-off figures |
-| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | release run of 089cf06 (`runs/release_1_1.rst`) |
-| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | release run of 089cf06 (`runs/release_1_1.rst`) |
-| cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 28 checks (release bars): setup +0.8 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; the router's own report 0 after the reroute step (21 before it); GDS XOR: no front-end difference | release run of f98c82e (`runs/release_1_0.rst`); `runs/b0_layout.rst`, run 9 |
-| cram_top, whole sign-off | SIGNOFF PASS | PASS, 30 checks: setup +8.3 ps at SS (`req_index[138]` into `u_alloc`), output setup +28.5 ps, hold +20.0 ps at FF, port-register skew 45.7 ps, clock skew 65.1 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean, 74.7 mW | release run of 089cf06 (`runs/release_1_1.rst`) |
-| cram_top B0, whole sign-off | SIGNOFF PASS | PASS, 29 checks (release bars) on A0's top with the B0 allocator: setup +6.1 ps, hold +9.0 ps; no `[frozen]` table (the top's database is A0's, which sign-off refuses to compare with itself); GDS XOR of the B0 top against A0's: no front-end difference, M1 to M6 differ | release run of f98c82e (`runs/release_1_0.rst`) |
+| cram_replica, whole sign-off | SIGNOFF PASS | PASS, 29 checks: setup +37.1 ps, hold +5.4 ps, port-register skew 22.5 ps, clock skew 38.5 ps, IR 0.48%, DRC and LVS clean | release run of 35305b6 (`runs/release_1_1.rst`) |
+| cram_alloc, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +0.9 ps (at `rst_n`, 650 ps budget), hold +10.0 ps, port-register skew 23.9 ps, clock skew 34.9 ps, IR 0.72%, DRC and LVS clean | release run of 35305b6 (`runs/release_1_1.rst`) |
+| cram_alloc B0, whole sign-off | SIGNOFF PASS | PASS, 29 checks (release bars): setup +0.8 ps, hold +9.9 ps, frozen (0 changes to ports, pins, outline, placement, base layers, clock tree), equivalence, bench and gate simulation; the router's own report 0 after the reroute step (21 before it); GDS XOR: no front-end difference | release run of 35305b6 (`runs/release_1_1.rst`) |
+| cram_top, whole sign-off | SIGNOFF PASS | PASS, 30 checks: setup +8.3 ps at SS (`req_index[138]` into `u_alloc`), output setup +28.5 ps, hold +20.0 ps at FF, port-register skew 45.7 ps, clock skew 65.1 ps, 0 slew misses, 0 router violations, DRC (150 sampled windows) and LVS clean, 74.7 mW | release runs of 089cf06 and 35305b6 (`runs/release_1_1.rst`) |
+| cram_top B0, whole sign-off | SIGNOFF PASS | PASS, 30 checks (release bars) on A0's top with the B0 allocator: setup +8.3 ps, hold +20.0 ps; no `[frozen]` table (the top's database is A0's, which sign-off refuses to compare with itself); GDS XOR of the B0 top against the mended A0's: no front-end difference, M1 to M6 differ | release run of 35305b6 (`runs/release_1_1.rst`) |
 | cram_top global route | no overflow | 0 after 6 extra iterations (9 in 1.0) | build of 1.1 (`runs/release_1_1.rst`); its routing-density map `runs/img/cram_top_congestion_v1.1.png` |
-| routing violations, DRC, LVS | clean | every level clean in its sign-off; top: route stage 18, ECO round 1 10 and its route in a session of its own 8, round 2 5 and 5, fix stage 0; B0 allocator: ECO 21, its route in a session of its own 0 (1.0) | `runs/release_1_1.rst`; `runs/release_1_0.rst` |
+| routing violations, DRC, LVS | clean | every level clean in its sign-off; top: route stage 18, ECO round 1 10 and its route in a session of its own 8, round 2 5 and 5, fix stage 0; B0 allocator: ECO 21, its route in a session of its own 0 | `runs/release_1_1.rst` |
 | starting utilization, replica / allocator | 48% / 52% | 48.0% / 51.8% at floorplan | `scripts/targets.sh` |
-| SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2% (first pass, placed); top 0.4% of 12,365 cells (99401e9, final database) | `scripts/targets.sh` |
-| SRAM power at full read rate | at most 3.5 mW each | 3.19 and 3.27 mW (estimate; release build) | `scripts/targets.sh cram_replica` |
+| SLVT share | at most 32% of cells | replica 0.3%, allocator 0.2%, top 0.6% of 12,532 cells (final databases of 1.1) | `scripts/targets.sh` |
+| SRAM power at full read rate | at most 3.5 mW each | 3.19 and 3.27 mW (estimate; build of 1.1) | `scripts/targets.sh cram_replica` |
 | static IR drop | partitions 1.0%, top 2.0% | replica 0.48%, allocator 0.72%, top 1.86% (13.0 mV; release run of 089cf06) | sign-off ir; map `runs/img/cram_top_ir_v1.1.png` (release run) |
-| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.01% and 2.10% (final databases, reach 12.85 and 7.44 um); top of the release build (final database): 93 clusters, 4.79%, reach 13.93 um, no spare input off its tie, every spare flip-flop on a local leaf (check passes) | placement logs, `scripts/targets.sh cram_top` |
-| clock insertion and skew, flat | at most 595 ps, 100 ps | 564.5 ps, skew 78.0 ps at SS, 62.0 ps at FF (pass), A0 and B0 | `make flat`, `make flat-b0` on the release build |
-| flat setup and hold, both modes | no negative slack | release build: setup +0.9 ps at SS in func (`ret_data[985]`, -2.8 ps at cdcb8bb before the 25 ps ECO margin), hold +4.2 ps at FF; both modes at both corners pass. B0 (`make flat-b0`): setup +1.0 ps at SS, hold +3.4 ps at FF, all pass | `make flat`, `make flat-b0`; `runs/release_1_0.rst` |
-| scan | every flip-flop on a chain of at most 200, shift through every chain | routed netlists of the release build's top and partitions: 74 chains, 11,412 flip-flops (369 spares), all shift | `make scan-shift`; `runs/release_1_0.rst` |
+| spare cells | about 2% of cell area, a cluster within 15 um, flop on its local leaf | partitions 2.01% and 2.10% (reach 12.85 and 7.44 um); top 93 clusters, 4.76%, reach 13.67 um, no spare input off its tie, every spare flip-flop on a local leaf (final databases of 1.1, check passes) | `scripts/targets.sh` |
+| clock insertion and skew, flat | at most 595 ps, 100 ps | 567.5 ps, skew 71.2 ps at SS, 58.3 ps at FF (pass), A0 and B0 | `make flat`, `make flat-b0` on the build of 1.1 |
+| flat setup and hold, both modes | no negative slack | A0: setup +0.9 ps at SS in func, hold +5.3 ps at FF; B0: setup +1.0 ps, hold +5.3 ps; both modes at both corners pass | `make flat`, `make flat-b0`; `runs/release_1_1.rst` |
+| scan | every flip-flop on a chain of at most 200, shift through every chain | routed netlists of the top and partitions of 1.1: 74 chains, 11,412 flip-flops (369 spares), all shift | `make scan-shift`; `runs/release_1_1.rst` |
 
 ## Release 1.1
 
@@ -73,9 +75,12 @@ contains:
   databases, runs every sign-off and the own checks, and writes the
   hand-off sets listed under Hand-off;
 - SIGNOFF PASS with `signoff run --release` for `cram_replica` (29
-  checks), `cram_alloc` (28) and `cram_top` (30), the figures in the
-  table above; B0's runs, flat timing, the own checks and the hand-off
-  sets of this build are listed under What is open until they end;
+  checks), `cram_alloc` (28), `cram_top` (30), `cram_alloc_b0` (29) and
+  `cram_top_b0` (30), the figures in the table above;
+- flat timing of the die in A0 and B0, scan shift, targets, spares, the
+  four-state run, the constant-select proof, and B0's GDS XOR against
+  the mended A0 (no front-end layer differs), all passing;
+- the hand-off sets of both revisions (see Hand-off);
 - `doc/integration.rst` for the chip team.
 
 Release 1.0 (tag `v1.0`, `runs/release_1_0.rst`) is the same block
@@ -92,13 +97,14 @@ run, the constraints of every level and mode, the proof that the allocator
 never asserts the lane selects that the top ties low
 (`scripts/prove_constant_selects.sh`), the warp-queue depth decision,
 revision B0's RTL, bench and function sign-off as patches on a copy of the
-sources (`eco/b0`), and the A0 levels' whole sign-off on the build of
-1.1: `cram_replica`, `cram_alloc` and `cram_top` end in SIGNOFF PASS with
-the release bars (both modes, SS, TT and FF; `runs/release_1_1.rst`),
-their figures within 2% of those recorded in `runs/signoff.csv` (which
-holds 1.0's). Release 1.0: a clean checkout built by make, every level
-of A0 and B0 in SIGNOFF PASS with the release bars, flat timing, the own
-checks and the hand-off sets of both revisions (`runs/release_1_0.rst`).
+sources (`eco/b0`), and every level's whole sign-off on the build of
+1.1: `cram_replica`, `cram_alloc`, `cram_top`, `cram_alloc_b0` and
+`cram_top_b0` end in SIGNOFF PASS with the release bars (both modes, SS,
+TT and FF; `runs/release_1_1.rst`), their figures within 2% of those
+recorded in `runs/signoff.csv` (which holds 1.0's). Flat timing of the
+die (`make flat`, `make flat-b0`), the own checks and the hand-off sets
+of both revisions pass on that build. Release 1.0 (`runs/release_1_0.rst`)
+was closed the same way from a clean checkout.
 
 RTL freeze is declared at commit 220ecda. Since then `rtl/cram_top.v` ties
 the replicas' selects of lanes below their index low, which the sign-off
@@ -109,11 +115,13 @@ keeps `CORE_RESET` set through a ring reset while the core is in reset
 Open (`signoff/pending` is empty: no sign-off check fails), with figures
 and causes in the run records:
 
-- on the build of 1.1, still running when this was written: B0's layout
-  and views, `cram_alloc_b0` and `cram_top_b0` with the release bars,
-  `make flat`, `make flat-b0`, the own checks, the hand-off sets of both
-  revisions and B0's GDS XOR against the mended A0; until they end, the
-  B0, flat, scan, spare and hand-off figures above are those of 1.0;
+- release 1.1 was not made by a single `make release` on one commit:
+  `make release` at 089cf06 built every level, passed the A0 sign-offs,
+  flat timing and own checks, and stopped at `cram_alloc_b0`'s bench list
+  (13 runs, at most 12); the sign-offs of every level and the hand-off
+  sets were then run at 35305b6 on the same databases, with the same
+  make targets. It was built in the repository's own checkout, not in a
+  clone with an empty HOME;
 - the B0 allocator's ECO session ends its route at 21 router violations,
   where a new session reads 4 on the same wires; the reroute step takes
   them to 0, and why the two sessions differ was not separated (as at the
@@ -133,9 +141,9 @@ No locked limit was found to misstate the requirements.
 
 ## Hand-off
 
-Release 1.0 built `build/handoff/a0` and `build/handoff/b0` from the
-clean checkout of f98c82e after every level's release run
-(`runs/release_1_0.rst`); they are rebuilt by `make release` or `make
+Release 1.1 built `build/handoff/a0` and `build/handoff/b0` (29 and 30
+files) after every level's release run at 35305b6
+(`runs/release_1_1.rst`); they are rebuilt by `make release` or `make
 handoff`, not committed. Each holds, for `cram_top`, `cram_alloc` and
 `cram_replica`: the routed database (`.odb`), GDS, netlist (`.v`), SPEF,
 the SDC of each mode, the spare map (`.csv`, each spare's cell,
