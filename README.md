@@ -161,9 +161,9 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It passed on a clean checkout of commit 0f5576f with an empty HOME (19
-checks passed, none failed), the first with `+test=ring_release`, as it
-did on fa4211a, f98c82e, a1131ff, cf0c45f,
+It passed on a clean checkout of commit f5af7be with an empty HOME (19
+checks passed, none failed), with the bench lists of 35305b6, as it did
+on 0f5576f, fa4211a, f98c82e, a1131ff, cf0c45f,
 cdcb8bb, 6e53265, 09596d5, c613967, f816622, adc7130, ee19d11, f48043b,
 cc18511, 413360b, 6d5add8 and a3dc06d. Later commits change the README,
 records and documents only.
